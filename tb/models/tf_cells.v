@@ -3,6 +3,8 @@
 // Simulation models of the kit cells that the RTL instantiates
 // ====================================================================
 
+/* verilator lint_off DECLFILENAME */
+/* verilator lint_off LATCH */
 module ICGx2_ASAP7_75t_L (
     output GCLK,
     input  ENA,
@@ -20,3 +22,5 @@ module ICGx2_ASAP7_75t_L (
     assign GCLK = CLK & enable_latch;
 
 endmodule
+/* verilator lint_on LATCH */
+/* verilator lint_on DECLFILENAME */
