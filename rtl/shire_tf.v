@@ -4,7 +4,7 @@
 // ====================================================================
 
 module shire_tf #(
-    parameter ENGINES = 2
+    parameter ENGINES = 4
 ) (
     input          tex_clk,
     input          rst_n,

@@ -1,0 +1,315 @@
+.. ====================================================================
+.. physical.rst
+.. Shire-TF floorplan, power grid and constraints
+.. ====================================================================
+
+==============================
+Shire-TF physical design
+==============================
+
+1 Design
+========
+
+Shire-TF is hardened flat as one block, ``shire_tf``, in ASAP7 with
+eight ``fakeram_256x64`` SRAMs. Synthesis maps the RTL to the SS
+libraries in LVT, RVT and SLVT. The floorplan then swaps every flop for
+an LVT ``SDFH`` scan flop, places the SRAMs as one array in the
+north-east corner and the ports by interface, and builds the power grid.
+Global placement runs once with the units held in their regions and
+once more without them, followed by timing repair and detailed
+placement.
+
+2 Outline
+=========
+
+The outline is a 3:2 rectangle, wider than tall, sized so that the
+standard cells and the SRAMs fill 53% of the core. It was fixed from the
+first synthesis by ``flow/outline.py``, which writes
+``flow/outline.mk``, and is kept from then on. The cell area counts
+every flop at the size of its scan twin, because the swap comes after
+synthesis. Core and die edges lie on a 2.16 um grid (8 rows of 0.27 um
+and 45 M4 tracks of 0.048 um), so the SRAMs sit on the M4 track grid
+when they are flush with the north core edge. The die is 2.16 um larger
+than the core on every side.
+
+The derivation from the first synthesis is given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Standard cells after synthesis
+     - 7,884 um2 (47,155 cells, 12,651 flops, 4 engines)
+   * - Growth of the flops to SDFH
+     - 922 um2
+   * - SRAMs (8 x 16.72 x 42.00 um)
+     - 5,618 um2
+   * - Core at 53% (snapped to the grid)
+     - 203.04 x 133.92 um (27,191 um2)
+   * - Starting utilization
+     - 53.0%
+   * - Die
+     - 207.36 x 138.24 um
+
+3 SRAM array
+============
+
+The SRAMs form an array of 2 rows by 4 columns, flush with the north
+and east core edges. All pins of the macro lie on one side edge on M4,
+so the columns are placed as facing pairs around two pin channels. The
+west column of each pair is mirrored (MY) and the east column is not
+(R0). Channel A holds the four banks of z parity 0 and channel B those
+of parity 1, so one fill beat writes the four SRAMs of one channel. The
+bank number (px + 2 py + 4 pz) sets the place of each SRAM: pz selects
+the pair, px the column within the pair and py the row.
+
+The array is 94.88 um wide (4 x 16.72 um of SRAM and 2 x 14 um of
+channel) and 84 um tall. Rows are cut 2 um round each SRAM, which is
+also the keep-out of the SRAM grid.
+
+Each SRAM has 138 registers at its pins (address, write data, held
+word, chip enable and write enable), 50 um2 as scan flops. They are
+placed in the half of the channel at the SRAM's pins, 7 x 42 um, which
+they fill to about a sixth. The rest of the half channel takes their
+drivers and the clock and repair buffers.
+
+4 Pins
+======
+
+The ports are placed by interface on the edges below, on M4 and M6 on
+the west edge and on M5 and M7 on the north and south edges, with 4 um
+kept free at every corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Edge
+     - Span
+   * - Request
+     - ``req_*``
+     - west
+     - north half
+   * - Clock and reset
+     - ``tex_clk``, ``rst_n``
+     - west
+     - 4 um either side of the middle
+   * - Result
+     - ``res_*``
+     - west
+     - south half
+   * - Miss
+     - ``miss_*``
+     - north
+     - west of the array, over the lookup
+   * - Fill
+     - ``fill_*``
+     - north
+     - over the array
+   * - Scan
+     - ``scan_*``
+     - south
+     - whole edge
+
+5 Regions
+=========
+
+The units are placed along the data flow, from the request pins through
+the lookup, the weights and the issue unit into the SRAM channels, and
+from the voxel buffers south of the array through the engines to the
+tree and the result pins. Each unit's registers are found by the
+instance paths of its modules, and the bank registers at the SRAM pins
+by their connection to the macro.
+
+The placer closes a region that holds cells to every other cell. The
+regions are therefore fences around the registers alone, each the
+planned box of its unit shrunk to hold its registers at 35% density, so
+that the unit's logic settles around them. They hold for the first
+global placement only. They are then removed, and an incremental global
+placement lets logic and registers mix across the unit edges and into
+the channels.
+
+The planned boxes are listed below as fractions of the core width W and
+height H, measured from the south-west corner of the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Modules
+     - Planned box
+   * - Request
+     - ``tf_request``, ``tf_brick_tags``, ``tf_miss_fill``
+     - x 0 to 0.30 W, y 0.55 H to the top
+   * - Centre
+     - ``tf_weights``, ``tf_issue``
+     - x 0.30 W to the array, y 0.40 H to the top
+   * - Channels
+     - bank registers at the SRAM pins
+     - half channel at each SRAM
+   * - Buffers
+     - ``tf_bank`` (voxel buffers), ``tf_select``
+     - below the array, east of 0.62 W
+   * - Engines
+     - ``tf_engine``
+     - x 0.28 W to 0.62 W, y 0 to 0.40 H
+   * - Tree
+     - ``tf_tree``, ``tf_result``
+     - x 0 to 0.28 W, y 0 to 0.50 H
+
+The stall copies of ``tf_stall`` and the clock gates are not held, so
+that each is placed next to its loads.
+
+6 Power grid
+============
+
+Signals use M1 to M7. The supply enters on M8 and M9, which carry the
+block's pins, and reaches the cells through M5 and M6 straps and the M1
+and M2 rails. The layers are given below, with the pitch of one VDD and
+VSS pair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch (um)
+     - Use
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - 0.54
+     - followpin rails
+   * - M5
+     - vertical
+     - 0.12
+     - 5.4
+     - straps over the logic
+   * - M5
+     - vertical
+     - 0.12
+     - 2.7
+     - straps over every SRAM column, on its M4 supply bars
+   * - M6
+     - horizontal
+     - 0.288
+     - 10.8
+     - straps over the logic and the array
+   * - M8
+     - horizontal
+     - 1.6
+     - 10.8
+     - block straps and pins
+   * - M9
+     - vertical
+     - 1.6
+     - 10.8
+     - block straps and pins
+
+M8 reaches M5 through via stacks. The M8 straps lie midway between the
+M6 pairs, so the M6 and M7 pads of a stack never meet an M6 strap of the
+other net. The default via arrays break the spacing rules of V6 and
+V8, so the stacks are drawn at a cut pitch of 0.078 um and the M8 to M9
+vias at 0.114 um. The floorplan stops if any part of either supply net
+is cut off from its pins.
+
+7 Timing constraints
+====================
+
+Timing is constrained in two modes, each in its own SDC under
+``constraints/``, in ps and fF. Both model every input with a
+``BUFx4_ASAP7_75t_R`` driver and every output with a 5 fF load, derate
+cells and nets by 5% early and late and the SRAM by 10%, because its
+only view is typical, and add 30 ps of setup and 8 ps of hold
+uncertainty. Figures that rest on the SRAM's typical view are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Period
+     - ``scan_en``
+     - SDC
+   * - ``func``
+     - 1000 ps
+     - 0 (case analysis)
+     - ``constraints/func.sdc``
+   * - ``shift``
+     - 10000 ps
+     - 1 (case analysis)
+     - ``constraints/shift.sdc``
+
+Port budgets count from the mean clock arrival at the registers, so the
+port delays take their reference from the sign-off helper's
+``at_mean_arrival`` once the clock tree is built. The budgets are given
+below as the outside delay allowed before an input or after an output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Ports
+     - Input delay (ps)
+     - Output delay (ps)
+   * - ``func``
+     - ``req_*``, ``res_*``, ``rst_n``
+     - 0 to 400
+     - 0 to 400
+   * - ``func``
+     - ``miss_*``, ``fill_*``
+     - 0 to 550
+     - 0 to 550
+   * - ``func``
+     - ``scan_in``, ``scan_out``
+     - 0 to 400
+     - 0 to 400
+   * - ``shift``
+     - every port
+     - 0 to 4000
+     - 0 to 4000
+
+The only exception is the case analysis on ``scan_en``. No path is
+false.
+
+8 Scan preparation
+==================
+
+After the floorplan every flop is an LVT ``SDFH`` flop of the same drive
+strength, and keeps its RTL name. Its SE pin is on ``scan_en``. Its SI
+pin is held on ``scan_en`` as well until the 16 chains are stitched by
+location after the first global placement, so that no input floats. The
+test enable of every clock gate, the inferred stage gates included, is
+``scan_en``.
+
+9 Flow targets
+==============
+
+Each target below saves its database under ``build/shire_tf/`` and runs
+again only when the content of one of its inputs changes. The tools
+behind each step are listed in ``tools/README.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``make synth``
+     - netlist, cell table and RTL hierarchy in ``synth/``
+   * - ``make outline``
+     - ``flow/outline.mk`` from the synthesized area, on request only
+   * - ``make floorplan``
+     - ``floorplan.odb``
+   * - ``make place``
+     - ``place.odb``, ``place.def``, ``place.v`` and ``reports/place_*.rpt``
+   * - ``make check-floorplan``
+     - outline, array, keep-outs, pin edges and layers of the placed DEF
+   * - ``make check-floorplan-bad``
+     - the same check refusing the bad case in ``tests/cases/floorplan_bad``
+   * - ``make check-vt``
+     - share of SLVT cells, at most 32%
+   * - ``make lec``
+     - equivalence of ``place.v`` with the RTL

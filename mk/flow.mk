@@ -1,0 +1,108 @@
+# ====================================================================
+# flow.mk
+# Synthesis, floorplan and placement of shire_tf
+# ====================================================================
+
+FLOW_BUILD   := $(BUILD)/shire_tf
+SUMS         := $(FLOW_BUILD)/sums
+RTL_LIST     ?= rtl/files.f
+FLOW_OUTLINE ?= flow/outline.mk
+RTL_FILES     = $(shell sed -e 's://.*::' -e 's:\#.*::' -e '/^[+-]/d' $(RTL_LIST) 2>/dev/null)
+
+# Cells that layout may not add. DFFHQx4 has no scan twin, and the
+# platform's own list is replaced on the command line.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# This fragment is read ahead of the Makefile's own targets, so its
+# help target is named as the default here.
+.DEFAULT_GOAL := help
+
+include tools/flow.mk
+
+.PHONY: synth outline floorplan place check-floorplan check-floorplan-bad check-vt FORCE
+FORCE:
+
+# ====================================================================
+# Content stamps
+# ====================================================================
+
+# A stamp holds the checksums of a stage's inputs and is rewritten only
+# when one of them changes, so a stage reruns on content, not on dates.
+# Inputs that are made by an earlier stage are brought up to date first.
+# $(1): stamp name, $(2): input files
+define stamp
+$(SUMS)/$(1).sum: FORCE $(2)
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+SYNTH_INPUTS     = $(RTL_LIST) $(RTL_FILES) constraints/func.sdc tools/synth.tcl flow/hierarchy.py
+FLOORPLAN_INPUTS = $(FLOW_BUILD)/synth/shire_tf.v $(FLOW_BUILD)/synth/hierarchy.tsv constraints/func.sdc \
+                   flow/config.mk $(FLOW_OUTLINE) flow/floorplan_setup.tcl flow/pins.tcl flow/scan_swap.tcl \
+                   flow/macros.tcl flow/pdn.tcl flow/pdn_check.tcl
+PLACE_INPUTS     = $(FLOW_BUILD)/floorplan.odb $(FLOW_BUILD)/floorplan.sdc $(FLOW_BUILD)/synth/hierarchy.tsv \
+                   flow/config.mk flow/regions.tcl flow/regions_release.tcl flow/place_repair.tcl \
+                   flow/place_report.tcl
+
+$(eval $(call stamp,synth,$(SYNTH_INPUTS)))
+$(eval $(call stamp,floorplan,$(FLOORPLAN_INPUTS)))
+$(eval $(call stamp,place,$(PLACE_INPUTS)))
+
+# ====================================================================
+# Synthesis
+# ====================================================================
+
+synth: $(FLOW_BUILD)/synth/shire_tf.v
+
+$(FLOW_BUILD)/synth/shire_tf.v $(FLOW_BUILD)/synth/cells.rpt $(FLOW_BUILD)/synth/hierarchy.tsv &: $(SUMS)/synth.sum
+	@test -s $(RTL_LIST) || { echo "synth: $(RTL_LIST) is missing"; exit 1; }
+	rm -rf $(FLOW_BUILD)/synth
+	mkdir -p $(FLOW_BUILD)/synth
+	$(call synth_recipe,$(FLOW_BUILD)/synth,$(RTL_LIST),constraints/func.sdc)
+	python3 flow/hierarchy.py --files $(RTL_LIST) -o $(FLOW_BUILD)/synth/hierarchy.tsv \
+	    --lib $(ASAP7_LIBS)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib --lib $(ASAP7_LIBS)/fakeram_256x64.lib
+
+# The outline is fixed at the first synthesis and then kept, so it is
+# rewritten only on request.
+outline: $(FLOW_BUILD)/synth/cells.rpt
+	python3 flow/outline.py --cells $< -o $(FLOW_OUTLINE) \
+	    --seq-lib $(ASAP7_LIBS)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+	    --macro-lef $(ASAP7_DIR)/lef/fakeram_256x64.lef
+
+# ====================================================================
+# Floorplan and placement
+# ====================================================================
+
+floorplan: $(FLOW_BUILD)/floorplan.odb
+
+$(FLOW_BUILD)/floorplan.odb $(FLOW_BUILD)/floorplan.sdc &: $(SUMS)/floorplan.sum
+	@test -f $(FLOW_OUTLINE) || { echo "floorplan: no outline yet, run make outline"; exit 1; }
+	$(floorplan_recipe)
+
+place: $(FLOW_BUILD)/place.odb
+
+$(FLOW_BUILD)/place.odb $(FLOW_BUILD)/place.sdc $(FLOW_BUILD)/place.def $(FLOW_BUILD)/place.v &: $(SUMS)/place.sum
+	$(place_recipe)
+
+# ====================================================================
+# Floorplan check
+# ====================================================================
+
+check-floorplan: $(FLOW_BUILD)/place.def
+	python3 flow/check_floorplan.py --def $< --outline $(FLOW_OUTLINE) --config flow/config.mk \
+	    --macro-lef $(ASAP7_DIR)/lef/fakeram_256x64.lef
+
+check-vt: $(FLOW_BUILD)/place.def
+	python3 flow/check_vt.py --def $<
+
+# A placed DEF with a turned SRAM, a row in a keep-out and a request pin
+# on the south edge, which the check must refuse.
+check-floorplan-bad:
+	@if python3 flow/check_floorplan.py --def tests/cases/floorplan_bad/placed.def \
+	    --outline tests/cases/floorplan_bad/outline.mk --config flow/config.mk \
+	    --macro-lef $(ASAP7_DIR)/lef/fakeram_256x64.lef; then \
+	    echo "check-floorplan-bad: the check passed a bad floorplan"; exit 1; \
+	else \
+	    echo "check-floorplan-bad: refused as expected"; \
+	fi
