@@ -24,8 +24,11 @@ is requested over the miss port and returned over the fill port.
 The block is one hardened level, ``shire_tf``, implemented flat with its
 eight SRAMs. There is one clock, ``tex_clk``, at 1.0 GHz in functional
 mode and 100 MHz in scan shift. The sizing parameter is ``ENGINES``, the
-number of trilinear engines (2 or 4; 2 is built). A count of 3 is not
-supported, because the x level of the tree pairs engine outputs.
+number of trilinear engines, 2 or 4. A count of 3 is not supported,
+because the x level of the tree pairs engine outputs. Four engines are
+built: trial synthesis gave 38,988 cells at 2 engines (42,334 placed)
+and 47,163 at 4 (52,044 placed), and 4 come nearest the planned 50,000
+placed cells.
 
 The requirements are those of the Shire-TF statement of work. The port
 behaviour that verification needs is given in the interface
@@ -75,6 +78,11 @@ The tree weight and the two lerp offsets of an axis are
    g1 = (S * 43691 + 2^29) >> 30                   12 bits, 683 ... 3405
    h0 = floor((512 * W0 + D) / (2 * D))           8 bits, 0 ... 51
    h1 = floor((512 * W3 + S) / (2 * S))           8 bits, 0 ... 51
+
+Both offsets rise with the fraction in steps of one, and ``h0`` of
+``F`` equals ``h1`` of ``256 - F``. The weight generator therefore
+counts the fractions at which ``h1`` steps (51 of them) in place of
+dividing, which gives the same values exactly.
 
 ``h0`` is the offset from the inner voxel of pair 0 toward its outer
 voxel, ``w0 / (w0 + w1)`` rounded half up to 1/256. ``h1`` is the same
@@ -252,7 +260,9 @@ Each module is one file under ``rtl/``.
 The latency of an aligned, resident sample without a stall is counted
 from the edge of the request handshake (edge 0) to the edge at which
 the result can be taken. The limit is 26 clocks. The pipeline below
-gives 25.
+gives 25 at 2 engines and 23 at 4, where the last pair enters the
+engines at edge 9. A bank that holds the sample's second word handles
+it first, which costs one more clock.
 
 .. list-table::
    :header-rows: 1

@@ -50,6 +50,18 @@ dict for {vt count} $counts {
 close $summary
 
 # --------------------------------------------------------------------
+# Stage checks
+# --------------------------------------------------------------------
+
+# check_setup gives 1 when no endpoint is unconstrained or unclocked,
+# no input lacks a delay and no loop is left; make check-place reads
+# the result, so the placed database is still written for inspection.
+set checks [open $reports/place_checks.rpt w]
+puts $checks "check_setup [check_setup -unconstrained_endpoints -no_clock -no_input_delay -loops -generated_clocks -verbose]"
+close $checks
+check_placement -verbose
+
+# --------------------------------------------------------------------
 # Layout and netlist
 # --------------------------------------------------------------------
 

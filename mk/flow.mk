@@ -99,10 +99,40 @@ check-vt: $(FLOW_BUILD)/place.def
 # A placed DEF with a turned SRAM, a row in a keep-out and a request pin
 # on the south edge, which the check must refuse.
 check-floorplan-bad:
-	@if python3 flow/check_floorplan.py --def tests/cases/floorplan_bad/placed.def \
+	@python3 flow/check_floorplan.py --def tests/cases/floorplan_bad/placed.def \
 	    --outline tests/cases/floorplan_bad/outline.mk --config flow/config.mk \
-	    --macro-lef $(ASAP7_DIR)/lef/fakeram_256x64.lef; then \
-	    echo "check-floorplan-bad: the check passed a bad floorplan"; exit 1; \
-	else \
-	    echo "check-floorplan-bad: refused as expected"; \
-	fi
+	    --macro-lef $(ASAP7_DIR)/lef/fakeram_256x64.lef > $(BUILD)/floorplan_bad.log 2>&1; \
+	status=$$?; grep -v '^PASS' $(BUILD)/floorplan_bad.log; \
+	test $$status -ne 0 || { echo "check-floorplan-bad: the check passed a bad floorplan"; exit 1; }; \
+	for item in 'orientation FN' 'keep-outs' 'pins of the request'; do \
+	    grep -q "^FAIL .*$$item" $(BUILD)/floorplan_bad.log || \
+	        { echo "check-floorplan-bad: no failure for $$item"; exit 1; }; \
+	done; \
+	echo "check-floorplan-bad: refused as expected"
+
+# ====================================================================
+# Placement checks
+# ====================================================================
+
+# The placed stage fails on an unconstrained endpoint or a constraint
+# that matched nothing. An illegal macro or an open supply already
+# stops the floorplan itself.
+PLACE_CHECKS ?= $(FLOW_BUILD)/reports/place_checks.rpt
+PLACE_LOGS   ?= $(FLOW_BUILD)/floorplan.log $(FLOW_BUILD)/place.log
+
+.PHONY: check-place check-place-bad
+
+check-place: $(FLOW_BUILD)/place.def
+	@test -s $(PLACE_CHECKS) || { echo "check-place: no $(PLACE_CHECKS)"; exit 1; }
+	@for log in $(PLACE_LOGS); do test -s $$log || { echo "check-place: no $$log"; exit 1; }; done
+	@grep -q '^check_setup 1$$' $(PLACE_CHECKS) || \
+	    { echo "check-place: unconstrained or unclocked endpoints, see $(FLOW_BUILD)/place.log"; exit 1; }
+	@if grep -h 'not found\.' $(PLACE_LOGS); then \
+	    echo "check-place: a name in the constraints matched nothing"; exit 1; fi
+	@echo "check-place: every endpoint constrained, every constraint matched"
+
+check-place-bad:
+	@if $(MAKE) --no-print-directory check-place PLACE_CHECKS=tests/cases/place_bad/place_checks.rpt \
+	    PLACE_LOGS=tests/cases/place_bad/floorplan.log; then \
+	    echo "check-place-bad: the check passed a bad placement"; exit 1; \
+	else echo "check-place-bad: refused as expected"; fi

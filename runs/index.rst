@@ -1,0 +1,65 @@
+.. ====================================================================
+.. index.rst
+.. Table of the layout runs
+.. ====================================================================
+
+==================
+Shire-TF runs
+==================
+
+1 Runs
+======
+
+Each run that decided something is listed below with its figures. WNS,
+TNS and hold are at the slow (setup) and fast (hold) corners with the
+derates and uncertainties of the constraints; before the clock tree the
+clock is ideal, so hold is not yet repaired. Overflow and DRC count
+once global and detailed routing are reached. Area is the standard cell
+area after the stage, without the SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Cells
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - model
+     - 4f33da6
+     - reference model
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - r01
+     - 7e5f2fc
+     - placement, 2 engines
+     - 42,334
+     - +8.3
+     - 0
+     - not read
+     - not reached
+     - not reached
+     - not read
+   * - r02
+     - c4f0802
+     - placement, 4 engines
+     - 52,044
+     - +13.3
+     - 0
+     - -15.9 (ideal clock)
+     - not reached
+     - not reached
+     - 9,857
+
+The reference model's run is recorded in ``model.rst``, and run r02,
+which also covers r01, in ``r02/record.rst``.
