@@ -45,6 +45,8 @@ module tf_brick_tags (
     genvar older;
     integer slot;
     integer number;
+    integer entry;
+    integer fill_slot;
 
     // ================================================================
     // Clamp and brick set
@@ -289,22 +291,28 @@ module tf_brick_tags (
             bricks_xy <= config_bricks_xy;
     end
 
-    // Buffer entries and pins
+    // Buffer entries and pins. Entries are written through a decoded loop
+    // with constant slices, because a variable part-select on the left
+    // becomes a shift with a negative offset in Yosys's Verilog output,
+    // which Verilator evaluates wrongly.
     always @(posedge lookup_clk) begin
         if (rst) begin
             busy <= 4'd0;
             pins <= 64'd0;
             alloc_entry <= 2'd0;
         end else begin
-            if (free_valid) begin
-                busy[free_entry] <= 1'b0;
-                pins[16*free_entry +: 16] <= 16'd0;
+            for (entry = 0; entry < 4; entry = entry + 1) begin
+                if (free_valid & (free_entry == entry[1:0])) begin
+                    busy[entry] <= 1'b0;
+                    pins[16*entry +: 16] <= 16'd0;
+                end
+                if (leave & (alloc_entry == entry[1:0])) begin
+                    busy[entry] <= 1'b1;
+                    pins[16*entry +: 16] <= own;
+                end
             end
-            if (leave) begin
-                busy[alloc_entry] <= 1'b1;
-                pins[16*alloc_entry +: 16] <= own;
+            if (leave)
                 alloc_entry <= alloc_entry + 2'd1;
-            end
         end
     end
 
@@ -421,9 +429,12 @@ module tf_brick_tags (
             tag_valid[victim] <= 1'b1;
     end
 
+    // Constant slices, as for the pins
     always @(posedge tag_clk) begin
-        if (fill_done)
-            tag_brick[27*victim +: 27] <= miss_brick;
+        for (fill_slot = 0; fill_slot < 16; fill_slot = fill_slot + 1) begin
+            if (fill_done & (victim == fill_slot[3:0]))
+                tag_brick[27*fill_slot +: 27] <= miss_brick;
+        end
     end
 
 endmodule

@@ -175,9 +175,16 @@ module tf_issue (
     reg  [11:0]  parity_rows [0:3];
     reg  [7:0]   tag_rows [0:3];
 
+    integer row;
+
+    // Rows are written through a decoded loop with constant slices, because
+    // a variable part-select on the left becomes a shift with a negative
+    // offset in Yosys's Verilog output, which Verilator evaluates wrongly.
     always @(posedge issue_clk) begin
-        if (list_write)
-            slot_rows[32*issue_entry +: 32] <= issue_slots;
+        for (row = 0; row < 4; row = row + 1) begin
+            if (list_write & (issue_entry == row[1:0]))
+                slot_rows[32*row +: 32] <= issue_slots;
+        end
     end
 
     // The weights leave their third stage with the lists, so the side
