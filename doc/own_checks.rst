@@ -1,0 +1,256 @@
+.. ====================================================================
+.. own_checks.rst
+.. Project checks of the targets outside sign-off
+.. ====================================================================
+
+==========================
+Shire-TF project checks
+==========================
+
+1 Checks
+========
+
+Sign-off judges function, equivalence, timing, layout, drop and the
+rule decks. The Shire-TF statement of work sets four more targets, and
+the project checks them with its own scripts in ``checks/``. Each script
+reads the files that it is given, prints what it measured and ends with
+one line that starts with ``PASS`` or ``FAIL``. A script that cannot
+read its inputs or run its tools fails.
+
+The checks are listed below with their limits.
+
+=====================  ==================================  ===================  ==============================
+Check                  Target                              Limit                Make target
+=====================  ==================================  ===================  ==============================
+Gated flops            flops clocked through a clock gate  at least 90%         ``own-gating``
+Idle power             standard-cell power, idle over      at most 15%          ``own-power``
+                       full load, TT, testbench activity
+Scan shift             every chain shifts its full length  exact length and     ``own-scan``
+                                                           polarity
+Starting utilization   cells and SRAMs over the core at    52.5% to 53.5%       ``own-utilization-start``
+                       the floorplan
+Final utilization      cells and SRAMs over the core in    reported only        ``own-utilization-final``
+                       the final layout
+=====================  ==================================  ===================  ==============================
+
+``make own-checks`` runs all five and prints one verdict line for each,
+and exits with an error if any line is ``FAIL``. Each check keeps its
+full report in ``build/checks/<target>.log``. The skew and insertion
+delay of the port registers are judged by sign-off's clock check and
+are not repeated here.
+
+2 Inputs
+========
+
+By default the checks read the latest layout. That is the final set in
+``build/shire_tf/final/`` once ``make final`` has written it, and the
+placed set (``place.v``, ``place.def``) before that. Any input can be
+given on the make command line, as listed below.
+
+=====================  ===============================================  ================================
+Variable               Default                                          Used by
+=====================  ===============================================  ================================
+``CHECK_STAGE``        ``final`` when the final DEF exists, else        all
+                       ``place``
+``CHECK_NETLIST``      netlist of that stage                            gating, power, scan
+``CHECK_DEF``          DEF of that stage                                power, final utilization
+``CHECK_SPEF``         SPEF beside the DEF, if there is one             power
+``CHECK_SDC``          ``constraints/func.sdc``                         power
+``CHECK_CHAINS``       ``build/shire_tf/scan_chains.txt``               scan
+``CHECK_HIERARCHY``    ``build/shire_tf/synth/hierarchy.tsv``           gating (module names)
+``CHECK_FLOORPLAN``    ``build/shire_tf/floorplan.odb``                 starting utilization
+``CHECK_OUTLINE``      ``flow/outline.mk``                              starting utilization
+``CHECK_THREADS``      3                                                power
+=====================  ===============================================  ================================
+
+``make own-checks`` first copies its inputs into ``build/checks/inputs``,
+so that a layout run cannot change them between two checks, and takes
+about two minutes with three threads. Note that a netlist and a DEF
+given by hand must come from one run. The power check compares their
+instances and stops if they differ.
+
+3 Gated flops
+=============
+
+``checks/gated_flops.py`` reads a flat gate netlist and the TT Liberty
+of the sequential and buffer libraries in every Vt, from which it takes
+the flops, the integrated clock gates and their pins, and the buffers
+and inverters. The clock pin of every flop is traced back through
+buffers and inverters only. A flop is gated when the trace ends at the
+gated clock output of a clock gate whose enable is not a constant. A
+trace that ends at the clock port, at any other cell or at a gate held
+open leaves the flop ungated. A flop behind two gates in series counts
+once.
+
+The report gives the number of gates and flops, lists the ungated flops
+by module (from the synthesis hierarchy table when it is given) and the
+source of each ungated clock.
+
+4 Idle against full-load power
+==============================
+
+4.1 Method
+----------
+
+``checks/power_run.sh`` measures the power of two windows of the
+testbench's sustained workload run (``+test=workload``) on the gate
+netlist. The run prints the window edges as figures. The full-load
+window runs from ``load_start_ns`` to ``load_end_ns``, from the
+configuration packet to the last result. The idle window runs from
+``idle_start_ns`` to ``idle_end_ns``, the 2,000 clocks after the queue
+has drained, with the clock running.
+
+The steps are the following:
+
+1. The netlist, DEF, SDC and SPEF are copied into ``build/checks/power/in``,
+   and ``checks/layout_match.py`` confirms that the netlist and the DEF
+   hold the same instances of the same cells.
+2. ``checks/cell_models.py`` writes the cell models under
+   ``build/checks/power/models``. The logic cells are copies of the
+   platform's Verilog models, renamed for the LVT and SLVT cells. The
+   platform's flop models rest on primitives that it does not ship, so
+   flops and latches are written from their Liberty function, and every
+   clock gate takes the form of the project's clock gate model
+   (``tb/models/tf_cells.v``). None of these copies is committed.
+3. The testbench is built on the netlist, the cell models and the
+   project's SRAM model (``tb/models/fakeram_256x64.v``) by
+   ``$(VERILATE)`` with Verilator's options and the driver
+   ``checks/power_harness.cpp``, and the workload run must end with
+   ``BENCH PASS`` at the 1 ns period.
+4. The run is repeated once for each window edge, and each repeat writes
+   a SAIF file from time 0 to its edge. ``checks/saif_window.py`` takes
+   the difference of two such files as the activity of a window.
+5. The layout tool's timing engine reads the TT Liberty of every Vt and
+   the SRAM, the DEF, the SDC and the SPEF, or estimates the parasitics
+   from the placement with the platform's layer resistance and
+   capacitance when no SPEF exists. It reads each window's SAIF under the
+   scope ``TOP/shire_tf_tb/dut`` and reports its power
+   (``checks/power.tcl``).
+6. ``checks/power_ratio.py`` takes the standard-cell power as the sum of
+   the sequential, combinational and clock groups, which leaves out the
+   SRAMs, and judges the idle share.
+
+Every window edge has its own run because the SAIF writer counts state
+durations from time 0 even when the file is opened later, in the
+simulator's build as in Verilator 5.046, and two Verilator writers on one
+model were seen to lose each other's changes. The difference of two
+cumulative files is exact.
+
+4.2 Conditions
+--------------
+
+The check fails when less than 95% of the pins of either window carry
+activity from the SAIF, or when more than 1% of the nets have no
+parasitics in the SPEF. The whole workload is simulated, so no shorter
+window is taken. The SRAM has a typical view only, so the load that it
+puts on its drivers is typical, and every figure of this check is an
+estimate. Before the clock tree exists, the clock from the port to the
+unit gates is ideal, so the idle figure of a placed layout is low.
+
+5 Scan shift
+============
+
+``checks/scan_shift.py`` reads the stitched netlist and the chain order
+that the stitching step writes. That file has one line for each chain,
+with the chain number, its scan input port, its flops from the scan
+input onward and its scan output port. The script checks the structure
+first. There must be 16 chains, every flop must be on exactly one, and
+each scan input must be driven, through buffers and inverters only, by
+the flop or port before it. The number of inverting stages of a chain is
+counted on the way. Every SDFH stage inverts, through its QN output.
+
+The shift test (``tests/scan/scan_shift_tb.sv``) then runs in the
+simulator in four states, with ``scan_en`` high and a 10 ns clock, and
+with the platform's cell models as in section 4. It first shifts zeros
+for the longest chain plus 96 clocks, so that no flop stays unknown, and
+then shifts an independent pseudo-random sequence into every chain for
+as many clocks. For each chain it tries every delay and both
+polarities. A chain passes when its scan output carries no unknown bit
+and exactly one delay matches, which must be the chain length with the
+polarity of its inverting stage count. A chain is named as failed with
+what it did instead.
+
+6 Utilization
+=============
+
+``checks/utilization.py`` takes the core as the bounding box of the
+placement rows and the cell areas from the LEF views. Standard cells and
+SRAMs count, while taps, fill and decaps are reported apart. At the
+start the floorplan database is first written out as DEF by the layout
+tool (``checks/odb_to_def.tcl``). The floorplan figure must lie within
+52.5% and 53.5%, and so must the figure planned at the first synthesis
+in ``flow/outline.mk``. The final figure is read from the final DEF and
+is reported without a limit.
+
+7 Four-state reset simulation
+=============================
+
+The four-state reset simulation is the testbench's own run
+(``make reset-x``, specification section 11). It starts with every flop
+unknown and fails if a control output stays unknown after the minimum
+reset. No bad-input demonstration of that run exists under ``tests/``
+or in ``mk/sim.mk``, so its refusal has not been seen.
+
+8 Refusals
+==========
+
+Every check has been seen to fail on a bad input. ``make
+own-checks-bad`` runs the cases below and passes only when each check
+exits with an error and prints the expected line.
+
+=======================  =========================================  ========================================
+Make target              Bad input                                  Expected line
+=======================  =========================================  ========================================
+``own-gating-bad``       ``tests/cases/gating_bad``, seven flops,   ``FAIL  gated flops 28.6%``
+                         two behind a gate, one behind a gate
+                         held open, one on a logic gate
+``own-utilization-bad``  ``tests/cases/utilization_bad``, a         ``FAIL  starting utilization 59.37%``
+                         floorplan filled to 59%
+``own-power-bad``        ``tests/cases/power_bad``, reports of a    ``FAIL  idle power 26.``
+                         block whose clock tree stays on when idle
+``own-scan-bad``         a copy of the netlist, made at run time,   ``simulation: FAIL  chain 5:``
+                         with the scan input of the 300th flop of
+                         chain 5 tied to ``scan_en``
+=======================  =========================================  ========================================
+
+The power case is made of the two power reports and the annotation
+lines, so it tests the judgement and not the simulation behind it.
+
+9 Results
+=========
+
+The last results are those of ``make own-checks`` on the final layout
+that the flow had written last (57,259 instances, extracted SPEF), given
+below. The figures move a little with every layout run.
+
+=====================  ===========================================================  =========
+Check                  Measured                                                     Verdict
+=====================  ===========================================================  =========
+Gated flops            12,633 of 12,651 flops (99.9%) behind 2,022 gates            PASS
+Idle power             0.553 of 21.424 mW standard-cell power (2.6%), estimate      PASS
+Scan shift             16 chains of 790 and 791 flops, 12,651 flops, each exact     PASS
+Starting utilization   53.08% at the floorplan, 53.05% planned                      PASS
+Final utilization      57.31% (96.18% with taps, fill and decaps)                   reported
+=====================  ===========================================================  =========
+
+The 18 ungated flops are the stall and reset copies of ``tf_stall`` and
+the handshake registers ``req_ready``, ``res_valid``, ``miss_valid`` and
+``fill_ready``, which run free by design.
+
+The power of the two windows at TT is given below in mW.
+
+==============  ========  ========
+Group           Load      Idle
+==============  ========  ========
+Sequential      6.707     0.059
+Combinational   5.150     0.056
+Clock           9.567     0.438
+SRAMs           22.691    22.551
+==============  ========  ========
+
+The idle clock power is the trunk of the tree from the port to the unit
+gates, with the ungated flops and the SRAM clock pins. An earlier final
+netlist (55,477 instances) was also built by Verilator 5.046 in place of
+``$(VERILATE)``, and gave the same power to the last digit shown (0.528
+of 21.273 mW). On the placed layout, with the clock ideal and parasitics
+estimated, the check gave 0.118 of 15.442 mW (0.8%).
