@@ -42,7 +42,7 @@
       "tests/cases"
     ],
     "timescale": "1ns/1ps",
-    "seconds": 20,
+    "seconds": 2,
     "plusargs": [
       "+test=workload",
       "+test=edges +seed=1",
@@ -50,7 +50,12 @@
       "+test=misses +seed=3",
       "+test=config +seed=4",
       "+test=reset +seed=5",
-      "+test=golden"
+      "+test=golden",
+      "+test=protocol",
+      "+test=stalls +seed=12",
+      "+test=misses +seed=13",
+      "+test=config +seed=14",
+      "+test=reset +seed=15"
     ]
   },
   "spec": "doc/specification.rst",

@@ -310,7 +310,7 @@ module shire_tf_tb;
     // First request after reset
     if (!reset_low && reset_was_low)
       reset_release = cycle;
-    if (!reset_low && cycle == reset_release + 2 && req_valid === 1'b1 && req_ready !== 1'b1)
+    if (!reset_low && reset_release >= 0 && cycle == reset_release + 2 && req_valid === 1'b1 && req_ready !== 1'b1)
       tb_fail("request offered at the second edge after reset release was not taken");
 
     // An idle block takes a request
@@ -559,7 +559,7 @@ module shire_tf_tb;
     // Random res_ready over a resident region of 16 bricks
     for (int round = 0; round < 3; round++) begin
       res_ready_percent = round == 0 ? 50 : (round == 1 ? 10 : 90);
-      repeat (150) begin
+      repeat (400) begin
         coordinates_t at;
         int           gap;
         at.x = random_axis(1, 29);
@@ -571,6 +571,24 @@ module shire_tf_tb;
       drain();
     end
     res_ready_percent = 100;
+
+    // One bank pair reads 8 words a sample and the others 2 or 4, so the
+    // other banks run ahead by up to the whole voxel buffer.
+    for (int block = 0; block < 8; block++)
+      repeat (40) begin
+        coordinates_t at;
+        int           bx;
+        int           by;
+        int           bz;
+        bx   = random_below(4);
+        by   = random_below(2);
+        bz   = random_below(2);
+        at.x = fraction_axis(8 * bx + ((block & 1) ? 4 : 2));
+        at.y = fraction_axis(8 * by + ((block & 2) ? 4 : 2));
+        at.z = random_axis(8 * bz + 1, 8 * bz + 5);
+        push_sample(at, 0);
+      end
+    drain();
 
     // Result stall starting at each clock of a bank read
     for (int kind = 0; kind < 2; kind++)
@@ -646,7 +664,7 @@ module shire_tf_tb;
     l1_stray  = 1'b1;
     volume = make_volume(32'h0300_0000, 64, 64, 64);
     send_config(volume);
-    for (int round = 0; round < 3; round++)
+    for (int round = 0; round < 5; round++)
       for (int n = 0; n < 20; n++) begin
         int quarter;
         int gap;
@@ -667,7 +685,7 @@ module shire_tf_tb;
 
     // Random positions, random L1 timing and back-pressure
     res_ready_percent = 70;
-    repeat (100)
+    repeat (400)
       push_random(0, 23, 3);
     drain();
     res_ready_percent = 100;
@@ -695,7 +713,7 @@ module shire_tf_tb;
 
     res_ready_percent = 80;
     previous = reset_volume();
-    for (int round = 0; round < 3; round++)
+    for (int round = 0; round < 6; round++)
       foreach (volumes[index]) begin
         volume = volumes[(index + round) % 7];
         push_config(volume, random_below(3));
@@ -706,7 +724,7 @@ module shire_tf_tb;
         at.z = random_axis(int'(volume.last_z) - 1, int'(previous.last_z) + 1);
         push_sample(at, 0);
 
-        repeat (6)
+        repeat (12)
           push_random(0, 15, 3);
         previous = volume;
       end
@@ -746,7 +764,7 @@ module shire_tf_tb;
     push_sample(random_inside(0, 30), 0);
     drain();
 
-    for (int round = 0; round < 12; round++) begin
+    for (int round = 0; round < 24; round++) begin
       volume = make_volume(32'h0500_0000 + 32'(round) * 32'h0010_0000, 64, 64, 64);
       l1_random = round % 3 != 0;
       l1_stray  = round % 2 == 0;
@@ -779,6 +797,80 @@ module shire_tf_tb;
     reset_block(4);
     send_config(volume);
     push_sample(aligned_in(1, 1, 1, 3), 0);
+    drain();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run: protocol model cases
+  // ------------------------------------------------------------------
+
+  // Footprint i - 1 .. i + 2 over bricks b - 1 and b in every axis
+  function automatic coordinates_t corner_at(int bx, int by, int bz);
+    coordinates_t at;
+    at.x = fraction_axis(8 * bx);
+    at.y = fraction_axis(8 * by);
+    at.z = fraction_axis(8 * bz);
+    return at;
+  endfunction
+
+  task automatic warm_block(int x0, int y0, int z0, int skip_x, int skip_y, int skip_z);
+    for (int bz = z0; bz < z0 + 2; bz++)
+      for (int by = y0; by < y0 + 2; by++)
+        for (int bx = x0; bx < x0 + 2; bx++)
+          if (bx != skip_x || by != skip_y || bz != skip_z)
+            push_sample(aligned_in(bx, by, bz, 0), 0);
+  endtask
+
+  task automatic run_protocol();
+    volume_t volume;
+    int      misses_before;
+
+    volume = make_volume(32'h0900_0000, 64, 64, 64);
+    repeat_miss_check = 1'b1;
+
+    // Pin limit: 8 slots and 1 in flight, then a sample that hits the
+    // other 7 and misses one brick. A ninth pinned slot leaves no victim.
+    send_config(volume);
+    warm_block(0, 0, 0, -1, -1, -1);
+    push_sample(aligned_in(4, 0, 0, 0), 0);
+    warm_block(2, 0, 0, 3, 1, 1);
+    drain();
+    push_sample(corner_at(1, 1, 1), 0);
+    push_sample(aligned_in(4, 0, 0, 0), 0);
+    push_sample(corner_at(3, 1, 1), 0);
+    drain();
+
+    // Victim among the missing sample's own hits: its 7 resident bricks
+    // are the least recent of a full cache.
+    reset_block(4);
+    send_config(volume);
+    warm_block(0, 0, 0, 1, 1, 1);
+    for (int n = 0; n < 9; n++)
+      push_sample(aligned_in(4 + n % 3, n / 3, 0, 0), 0);
+    drain();
+    push_sample(corner_at(1, 1, 1), 0);
+    drain();
+
+    // Packet that repeats the volume, with a resident sample right behind
+    push_config(volume, 0);
+    push_sample(corner_at(1, 1, 1), 0);
+    drain();
+
+    // Packet behind a missing sample, and a sample right behind it
+    push_sample(corner_at(6, 6, 6), 0);
+    push_config(make_volume(32'h0900_0000, 40, 64, 64), 0);
+    push_sample(corner_at(5, 6, 6), 0);
+    drain();
+
+    // Reset in the middle of a fill, then a miss of another brick
+    misses_before = miss_count;
+    push_sample(aligned_in(7, 7, 7, 0), 0);
+    while (miss_count == misses_before)
+      @(negedge tex_clk);
+    idle(30);
+    reset_block(4);
+    send_config(volume);
+    push_sample(aligned_in(6, 7, 7, 0), 0);
     drain();
   endtask
 
@@ -1017,6 +1109,19 @@ module shire_tf_tb;
     if (random_state == 0)
       random_state = 32'h1;
     l1_seed = 32'(seed);
+
+    // About three times the clocks of a passing run
+    case (test)
+      "workload": cycle_limit = 40000;
+      "edges":    cycle_limit = 50000;
+      "stalls":   cycle_limit = 100000;
+      "misses":   cycle_limit = 150000;
+      "config":   cycle_limit = 120000;
+      "reset":    cycle_limit = 40000;
+      "golden":   cycle_limit = 15000;
+      "protocol": cycle_limit = 15000;
+      default:    cycle_limit = 10000;
+    endcase
     ready_state = ready_state ^ 32'(seed);
     $display("test %0s, seed %0d, period %0.3f ns", test, seed, period_ns);
 
@@ -1041,6 +1146,7 @@ module shire_tf_tb;
       "config":   run_config();
       "reset":    run_reset();
       "golden":   run_golden();
+      "protocol": run_protocol();
       "reset_x":  run_reset_x();
       default:    abort_run($sformatf("unknown test %0s", test));
     endcase

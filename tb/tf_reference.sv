@@ -145,7 +145,7 @@ package tf_reference;
     return n;
   endfunction
 
-  // Voxels of pair p, index c (0 inner, 1 outer), as footprint[2 * p + c].
+  // Voxels of pair p, index c (0 inner, 1 outer), as pair_voxel[2 * p + c]
   function automatic void axis_pairs(bit [19:0] u, bit [11:0] last, output int pair_voxel [4]);
     int i;
     i = int'(u[19:8]);

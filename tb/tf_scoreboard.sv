@@ -88,6 +88,7 @@ module tf_scoreboard
 
   longint  last_miss_at [bit [31:0]];
   bit      epoch_missed [bit [31:0]];
+  bit      trace = 1'b0;
 
   initial begin
     errors          = 0;
@@ -98,6 +99,7 @@ module tf_scoreboard
     miss_count      = 0;
     checked_latency = 0;
     worst_latency   = 0;
+    trace           = $test$plusargs("trace");
   end
 
   // ------------------------------------------------------------------
@@ -169,6 +171,9 @@ module tf_scoreboard
 
   function automatic void take_request();
     sample_t sample;
+    if (trace)
+      $display("%0d request %0s %05h %05h %05h tag %02h", cycle, req_config === 1'b1 ? "config" : "sample",
+               req_x, req_y, req_z, req_tag);
     if (req_config === 1'b1) begin
       volume = config_volume(req_x, req_y, req_z);
       clear_epoch();
@@ -196,7 +201,7 @@ module tf_scoreboard
     accepted++;
     last_request = cycle;
     if (pending.size() > OUTSTANDING_LIMIT)
-      fail($sformatf("%0d samples accepted and not returned; the block must stop taking requests while results are held",
+      fail($sformatf("%0d samples accepted and not returned; the block takes more requests than it can hold",
                      pending.size()));
   endfunction
 
@@ -209,6 +214,8 @@ module tf_scoreboard
     end
     sample = pending.pop_front();
     returned++;
+    if (trace)
+      $display("%0d result %04h tag %02h, expected %04h", cycle, res_value, res_tag, sample.value);
     if (res_tag !== sample.tag || res_value !== sample.value)
       fail($sformatf("result %04h tag %02h, expected %04h tag %02h for %s",
                      res_value, res_tag, sample.value, sample.tag, describe(sample)));
@@ -235,6 +242,8 @@ module tf_scoreboard
     bit [31:0] address;
     address = miss_addr;
     miss_count++;
+    if (trace)
+      $display("%0d miss %08h", cycle, address);
     if (!needed(address))
       fail($sformatf("miss %08h is no brick of an outstanding sample in its volume", address));
     if (repeat_miss_check === 1'b1 && epoch_missed.exists(address) && epoch_missed.num() <= SLOTS)
