@@ -203,8 +203,10 @@ holds 4 results. ``res_ready`` may stay low for any time; the block then
 stalls and accepts at most the requests that its request queue holds.
 
 Latency from the request handshake to the first edge at which the
-result can be taken is at most 26 clocks for a sample whose bricks are
-resident, without a stall and with the pipeline empty.
+result can be taken is at most 26 clocks for an aligned sample whose
+bricks are resident, without a stall and with the pipeline empty. A
+sample whose footprint straddles words takes up to 8 reads in one bank
+and is bounded only by the bank schedule.
 
 5 Reset
 =======

@@ -242,7 +242,7 @@ sample and a worst bank of 8 words in 56% of samples.
 7 Golden vectors
 ================
 
-``tests/cases/filter_golden.txt`` holds 314 samples in three volumes:
+``tests/cases/filter_golden.txt`` holds 313 samples in three volumes:
 20x12x9 voxels at base ``0x12345400`` (faces, edges, corners, brick
 corners, the fractions 0, 128 and 255 in every combination and random
 positions), 1x5x2 at base 0 (pairs degenerate in every axis) and
