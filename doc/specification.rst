@@ -446,3 +446,25 @@ Requests are issued one ray step for each ray of the packet in turn.
 At least 2,000 samples are taken, cold misses are included, and the L1
 returns the first fill beat 20 clocks after the miss and one beat each
 clock after that.
+
+9 RTL freeze
+============
+
+The RTL was frozen at commit 958b9e6 with ``ENGINES = 4``. The outline
+was fixed at the same time from the first synthesis at 4 engines, as
+given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 207.36 x 138.24 um
+   * - Core
+     - 203.04 x 133.92 um, 2.16 um inside the die
+   * - Starting utilization
+     - 53.0% (standard cells with scan flops and the SRAMs)
+
+After the freeze an RTL change needs a reason from a sign-off report, a
+review finding or a failing test, and its commit names that reason.

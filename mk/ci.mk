@@ -19,6 +19,9 @@ CI_STEPS = model=model-test \
            floorplan=check-floorplan \
            floorplan_bad_input=check-floorplan-bad \
            vt=check-vt \
+           own_checks=own-checks \
+           own_checks_bad_input=own-checks-bad \
+           sram_power_bad_input=sram-power-bad \
            equivalence=lec \
            early=signoff-early
 
@@ -36,3 +39,29 @@ signoff-bench:
 signoff-early: $(BUILD)/shire_tf/place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/shire_tf/place.def -j $(SIGNOFF_JOBS) \
 	    --out $(BUILD)/signoff_early
+
+# ====================================================================
+# Whole sign-off
+# ====================================================================
+
+# Every level from the checkout to GDS, the sign-off command, then the
+# project's own checks, which run even when the command fails so that
+# every miss is seen in one pass.
+.PHONY: signoff sram-power sram-power-bad
+
+signoff: final
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_full || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory sram-power || status=1; \
+	exit $$status
+
+sram-power:
+	python3 checks/sram_power.py $(BUILD)/signoff_full/power/instances.tsv
+
+sram-power-bad:
+	@python3 checks/sram_power.py tests/cases/sram_power_bad/instances.tsv > $(BUILD)/sram_power_bad.log 2>&1; \
+	status=$$?; cat $(BUILD)/sram_power_bad.log; \
+	test $$status -ne 0 && grep -q '^FAIL  channel\[0\]' $(BUILD)/sram_power_bad.log || \
+	    { echo "sram-power-bad: the check passed a bad power table"; exit 1; }; \
+	echo "sram-power-bad: refused as expected"
