@@ -34,6 +34,11 @@ endef
 ORFS_WORK    = $(abspath $(FLOW_BUILD))/orfs
 ORFS_RESULTS = $(ORFS_WORK)/results/asap7/shire_tf/base
 
+# Hold repair pads no end that already meets the hold margin. Without
+# this the repair keeps slack in hand at ends that meet it narrowly,
+# which took 1,100 more delay cells in one global routing step.
+HOLD_REPAIR_ARGS = -hold_missed_only
+
 # Synthesis is not the flow's own, so its two results are marked as
 # never to be remade, and each stage is started by its do- target.
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -45,6 +50,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     FLOW_REPORT_DIR=$(abspath $(FLOW_BUILD)/reports) \
     FLOW_OUTLINE=$(abspath $(FLOW_OUTLINE)) \
     DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+    HOLD_REPAIR_ARGS='$(HOLD_REPAIR_ARGS)' \
     -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
 
 define floorplan_recipe
@@ -69,6 +75,61 @@ FLOW_HIERARCHY=$(abspath $(FLOW_BUILD)/synth/hierarchy.tsv) \
 cat $(FLOW_BUILD)/reports/place_summary.rpt
 cp $(ORFS_RESULTS)/3_place.odb $(FLOW_BUILD)/place.odb
 cp $(ORFS_RESULTS)/3_place.sdc $(FLOW_BUILD)/place.sdc
+endef
+
+# Each later stage starts from the database that the stage before it
+# saved under the build folder, copied back under the flow's own name.
+# $(1): saved stem, $(2): flow stem
+define orfs_input
+cp $(FLOW_BUILD)/$(1).odb $(ORFS_RESULTS)/$(2).odb
+cp $(FLOW_BUILD)/$(1).sdc $(ORFS_RESULTS)/$(2).sdc
+endef
+
+ORFS_KEEP = -o $(ORFS_RESULTS)/2_floorplan.odb -o $(ORFS_RESULTS)/2_floorplan.sdc \
+            -o $(ORFS_RESULTS)/3_place.odb -o $(ORFS_RESULTS)/3_place.sdc \
+            -o $(ORFS_RESULTS)/4_cts.odb -o $(ORFS_RESULTS)/4_cts.sdc \
+            -o $(ORFS_RESULTS)/5_1_grt.odb -o $(ORFS_RESULTS)/5_1_grt.sdc \
+            -o $(ORFS_RESULTS)/5_route.odb -o $(ORFS_RESULTS)/5_route.sdc
+
+define cts_recipe
+mkdir -p $(ORFS_RESULTS) $(FLOW_BUILD)/reports
+$(call orfs_input,place,3_place)
+$(ORFS) $(ORFS_KEEP) do-cts > $(FLOW_BUILD)/cts.log 2>&1 || { tail -30 $(FLOW_BUILD)/cts.log; exit 1; }
+grep -h "FLW-085\|CTS-0911" $(FLOW_BUILD)/cts.log || true
+cat $(FLOW_BUILD)/reports/cts_summary.rpt
+cp $(ORFS_RESULTS)/4_cts.odb $(FLOW_BUILD)/cts.odb
+cp $(ORFS_RESULTS)/4_cts.sdc $(FLOW_BUILD)/cts.sdc
+endef
+
+define grt_recipe
+mkdir -p $(ORFS_RESULTS) $(FLOW_BUILD)/reports
+$(call orfs_input,cts,4_cts)
+$(ORFS) $(ORFS_KEEP) do-5_1_grt > $(FLOW_BUILD)/grt.log 2>&1 || { tail -30 $(FLOW_BUILD)/grt.log; exit 1; }
+cat $(FLOW_BUILD)/reports/grt_summary.rpt
+cp $(ORFS_RESULTS)/5_1_grt.odb $(FLOW_BUILD)/grt.odb
+cp $(ORFS_RESULTS)/5_1_grt.sdc $(FLOW_BUILD)/grt.sdc
+endef
+
+define route_recipe
+mkdir -p $(ORFS_RESULTS) $(FLOW_BUILD)/reports
+$(call orfs_input,grt,5_1_grt)
+$(ORFS) $(ORFS_KEEP) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
+    > $(FLOW_BUILD)/route.log 2>&1 || { tail -30 $(FLOW_BUILD)/route.log; exit 1; }
+cat $(FLOW_BUILD)/reports/route_summary.rpt
+cp $(ORFS_RESULTS)/5_route.odb $(FLOW_BUILD)/route.odb
+cp $(ORFS_RESULTS)/5_route.sdc $(FLOW_BUILD)/route.sdc
+endef
+
+# The GDS is streamed by KLayout from the final DEF, whose technology
+# file finds the LEF views relative to the results folder.
+define final_recipe
+mkdir -p $(ORFS_RESULTS) $(FLOW_BUILD)/reports $(FLOW_BUILD)/final
+$(call orfs_input,route,5_route)
+$(ORFS) $(ORFS_KEEP) do-finish do-gds > $(FLOW_BUILD)/final.log 2>&1 || { tail -30 $(FLOW_BUILD)/final.log; exit 1; }
+cat $(FLOW_BUILD)/reports/final_summary.rpt
+for kind in odb def v sdc spef gds; do \
+    cp $(ORFS_RESULTS)/6_final.$$kind $(FLOW_BUILD)/final/shire_tf.$$kind || exit 1; \
+done
 endef
 
 # ====================================================================
