@@ -16,8 +16,12 @@ libraries in LVT, RVT and SLVT. The floorplan then swaps every flop for
 an LVT ``SDFH`` scan flop, places the SRAMs as one array in the
 north-east corner and the ports by interface, and builds the power grid.
 Global placement runs once with the units held in their regions and
-once more without them, followed by timing repair and detailed
-placement.
+once more without them. The flops are then stitched into 16 scan chains
+by location, and timing repair and detailed placement follow. One clock
+tree is built from ``tex_clk``, the SRAM clocks are hung on its trunk,
+and setup and hold are repaired on the built tree and again on the
+global routes. Detailed routing uses M2 to M7, the rows are filled,
+and the final layout is extracted and streamed to GDS.
 
 2 Outline
 =========
@@ -65,8 +69,11 @@ bank number (px + 2 py + 4 pz) sets the place of each SRAM: pz selects
 the pair, px the column within the pair and py the row.
 
 The array is 94.88 um wide (4 x 16.72 um of SRAM and 2 x 14 um of
-channel) and 84 um tall. Rows are cut 2 um round each SRAM, which is
-also the keep-out of the SRAM grid.
+channel) and 84.288 um tall. The lowest pin of the SRAM (``rd_out[0]``)
+lies 48 nm above its bottom edge, so a wire into it breaks the M4 corner
+spacing to an SRAM that abuts below. The two rows are therefore kept
+0.288 um (six M4 tracks) apart. Rows are cut 2 um round each SRAM,
+which is also the keep-out of the SRAM grid.
 
 Each SRAM has 138 registers at its pins (address, write data, held
 word, chip enable and write enable), 50 um2 as scan flops. They are
@@ -112,6 +119,13 @@ kept free at every corner.
      - ``scan_*``
      - south
      - whole edge
+
+The chains are stitched after placement, so the pin placer sees no load
+on the scan ports. These are set out by the floorplan instead: the
+south edge is cut into four quarters, one for each column of four
+chains (section 8), each quarter holds the ``scan_in`` and ``scan_out``
+pins of its chains in turn, and ``scan_en`` takes the middle of the
+edge.
 
 5 Regions
 =========
@@ -216,6 +230,15 @@ V8, so the stacks are drawn at a cut pitch of 0.078 um and the M8 to M9
 vias at 0.114 um. The floorplan stops if any part of either supply net
 is cut off from its pins.
 
+The static drop is judged with the supply fed where the chip's bump
+pads will sit, not along every strap. Each rail has a square grid of
+16 um pads at a 50 um pitch, the VSS grid offset from the VDD grid by
+25 um along x, and the pattern is centred on the die (4 x 3 pads a
+rail). The feed points lie on the M9 straps under each pad, one every
+4 um along each strap that the pad covers. ``flow/bump_sources.py``
+writes them from the final DEF into the ``[power]`` table of the
+sign-off configuration.
+
 7 Timing constraints
 ====================
 
@@ -275,18 +298,150 @@ below as the outside delay allowed before an input or after an output.
 The only exception is the case analysis on ``scan_en``. No path is
 false.
 
-8 Scan preparation
-==================
+8 Scan
+======
 
 After the floorplan every flop is an LVT ``SDFH`` flop of the same drive
-strength, and keeps its RTL name. Its SE pin is on ``scan_en``. Its SI
-pin is held on ``scan_en`` as well until the 16 chains are stitched by
-location after the first global placement, so that no input floats. The
+strength, and keeps its RTL name. Its SE pin is on ``scan_en``, and the
 test enable of every clock gate, the inferred stage gates included, is
-``scan_en``.
+``scan_en`` too. SI is held on ``scan_en`` until the chains are stitched,
+so that no input floats.
 
-9 Flow targets
+The chains are stitched after global placement, before timing repair
+(``flow/scan_stitch.tcl``). The flops are cut into 16 areas of equal
+count by median cuts in x, y, x and y. The first and third cut give the
+column of an area and the second and fourth its row, and chain
+``4 * column + row`` takes the area and the pins of its column's
+quarter of the south edge. Within an area, the flops behind one clock
+gate follow each other, because they share the last branch of the tree
+and shift without a hold risk. The groups of the gates are visited in
+vertical stripes about 6 um wide, up and down in turn in an even
+number, so that a chain starts and ends at the bottom of its area, and
+within a group each next flop is the nearest one left. Every chain has
+790 or 791 flops.
+
+``SDFH`` has only QN, so every flop of a chain inverts the shifted
+value. Each ``scan_in`` port drives its chain through a buffer, and the
+last QN of a chain drives ``scan_out`` through another. The order of
+every chain is written to ``build/shire_tf/scan_chains.txt``, one line a
+chain: the chain number, its ``scan_in`` port, the flops from the first
+to shift to the last, and its ``scan_out`` port.
+
+``scan_en`` drives 14,673 pins (SE of every flop and clock gate) through
+a buffer tree of its own. The loads are cut across the longer side into
+two to four slices of equal count, down to clusters of at most 48 pins
+within 45 um of half perimeter. Each cluster has a ``BUFx6f`` at its
+centre and each cut a ``BUFx8`` that drives the slices below it (871
+buffers). The tree's nets are kept from later repair, since
+``scan_en`` is held by case analysis in both modes, so no repair would
+see their slews. The worst slew at an SE pin is about 180 ps at SS
+against the library's 320 ps.
+
+9 Clock tree
+============
+
+One tree is built from ``tex_clk`` through the unit gates near the root
+and the stage gates below them. The tree uses LVT ``BUFx4``, ``BUFx8``
+and ``BUFx12`` with a ``BUFx12`` root, and is sized for clock wires on
+M5 (19 ohm/um) rather than the platform's average of all layers. Its
+skew is bounded at 40 ps, so that the registers on port paths stay
+near the mean arrival that the port budgets count from, and its slew at
+the registers at 70 ps at SS, so that it stays within 60 ps at the
+typical corner.
+
+The SRAM clock pins are taken off the net before the tree is built, so
+that the tree builder does not give them a macro tree of their own. The
+four SRAMs of each channel then share a ``BUFx12`` in the middle of the
+channel, fed from the nearest pin of the trunk (the port net or the
+nets of the first two buffers), and each SRAM has a ``BUFx8`` beside its
+clock pin, which loads 25 fF. The SRAMs then see the clock about 100 ps
+ahead of their own registers. This gives their inputs the 50 ps of hold
+that the macro asks for, while the macro's 218 ps from clock to output
+covers hold at the read-return registers.
+
+After the tree the constraints are read again with the tree built, so
+that the port delays count from the mean clock arrival, and setup and
+hold are repaired. Hold is mended with the RVT delay cells
+(``HB1xp67`` to ``HB4xp67``), which give about three times the delay of
+the smallest buffer in the same area, up to 5 ps of slack beyond the 8 ps
+of hold uncertainty. Setup is repaired to 10 ps beyond the 30 ps of
+uncertainty. The unit gates see the clock about 200 ps early, so their
+enables lose that much of the period. Each stage report lists their
+slack apart.
+
+The figures of the tree on the final layout are given below, at the
+slow corner unless stated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Clock buffers (tree and SRAM branch)
+     - 2,606
+   * - Levels from the port to a register
+     - 8 to 10
+   * - Register latency, slow corner
+     - 301 to 343 ps, mean 320 ps
+   * - Register latency, fast corner
+     - 178 to 209 ps, mean 191 ps
+   * - SRAM clock latency, fast corner
+     - about 115 ps
+   * - Worst port register from the mean
+     - 19 ps (slow), 13 ps (fast)
+   * - Worst unit gate enable slack
+     - 60 ps
+
+10 Routing and fill
+===================
+
+Global routing uses M2 to M7 for signals and M4 to M7 for clocks, with a
+quarter of every layer's capacity kept back for detailed routing. The
+flow's own repair in this step is skipped and done in
+``flow/grt_repair.tcl`` on the global routes, so that hold repair can
+still use the delay cells. The overflow that is left lies over that
+reserve only, at the mouths of the SRAM channels, and every edge still
+has free tracks.
+
+Before detailed routing every gap in the rows is filled with decap and
+filler cells, because the decap cells carry M1 shapes that a later
+insertion would place against finished wires. The decap and filler
+cells have no Liberty view and draw no power in the analysis. The
+router then routes on M2 to M7 and leaves M8 and M9 to the supply. The
+platform has no antenna rules, so the antenna check finds nothing by
+construction.
+
+11 Final views
 ==============
+
+The final step extracts the routed layout with the platform's rules,
+reads the SPEF for the slow and the fast corner apart, and reports
+timing as the stage reports do. The GDS is merged by KLayout from the
+final DEF and the cell layouts, with the platform's layer map and the
+cells kept as instances. The SRAM has no layout in the platform, so it
+stays an empty cell in the GDS. The files that sign-off reads are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``build/shire_tf/final/shire_tf.def``
+     - routed layout, read by sign-off
+   * - ``build/shire_tf/final/shire_tf.gds``
+     - merged GDS
+   * - ``build/shire_tf/final/shire_tf.v``
+     - routed netlist, without physical cells
+   * - ``build/shire_tf/final/shire_tf.spef``
+     - extracted parasitics
+   * - ``build/shire_tf/final/shire_tf.sdc``
+     - constraints as the final step read them
+   * - ``build/shire_tf/final/shire_tf.odb``
+     - routed database of the layout tool
+
+12 Flow targets
+===============
 
 Each target below saves its database under ``build/shire_tf/`` and runs
 again only when the content of one of its inputs changes. The tools
@@ -304,7 +459,16 @@ behind each step are listed in ``tools/README.rst``.
    * - ``make floorplan``
      - ``floorplan.odb``
    * - ``make place``
-     - ``place.odb``, ``place.def``, ``place.v`` and ``reports/place_*.rpt``
+     - ``place.odb``, ``place.def``, ``place.v``, ``scan_chains.txt`` and
+       ``reports/place_*.rpt``
+   * - ``make cts``
+     - ``cts.odb``, ``cts.def`` and ``reports/cts_*.rpt``
+   * - ``make grt``
+     - ``grt.odb``, ``grt.def`` and ``reports/grt_*.rpt``, with the overflow
+   * - ``make route``
+     - ``route.odb``, ``route.def`` and ``reports/route_summary.rpt``
+   * - ``make final``
+     - ``final/shire_tf.{odb,def,gds,v,sdc,spef}`` and ``reports/final_*.rpt``
    * - ``make check-floorplan``
      - outline, array, keep-outs, pin edges and layers of the placed DEF
    * - ``make check-floorplan-bad``

@@ -141,7 +141,9 @@ def main():
             report.check(abs(gaps[0] - channel) <= TOLERANCE and abs(gaps[2] - channel) <= TOLERANCE,
                          f"pin channels of {gaps[0]:.2f} and {gaps[2]:.2f} um (planned {channel:g})")
             report.check(abs(gaps[1]) <= TOLERANCE, "the two pairs abut at their outer edges")
-            report.check(abs(rows_y[1] - rows_y[0] - macro_height) <= TOLERANCE, "the two SRAM rows abut")
+            row_gap = float(config.get("SRAM_ROW_GAP_UM", "0"))
+            report.check(abs(rows_y[1] - rows_y[0] - macro_height - row_gap) <= TOLERANCE,
+                         f"the two SRAM rows {rows_y[1] - rows_y[0] - macro_height:.3f} um apart (planned {row_gap:g})")
 
         # Keep-outs: no row within the halo of a macro
         halo_x = float(config.get("MACRO_ROWS_HALO_X", "0"))

@@ -44,6 +44,7 @@ include $(FLOW_OUTLINE)
 
 export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/floorplan_setup.tcl
 export SRAM_CHANNEL_UM     = 14
+export SRAM_ROW_GAP_UM     = 0.288
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export MACRO_PLACE_HALO    = 2 2
 export MACRO_ROWS_HALO_X   = 2
@@ -71,6 +72,7 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/regions.tcl
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/regions_release.tcl
+export PRE_RESIZE_TCL         = $(FLOW_DIR)/scan_stitch.tcl
 export TNS_END_PERCENT        = 100
 export POST_RESIZE_TCL        = $(FLOW_DIR)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/place_report.tcl
@@ -80,15 +82,42 @@ export FLOW_REPORT_DIR       ?= $(PROJECT_DIR)/build/shire_tf/reports
 # Clock tree
 # --------------------------------------------------------------------
 
+# One tree from tex_clk through the unit gates and the stage gates. The
+# skew bound keeps the port registers near the mean arrival, which the
+# port budgets count from.
+export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+                  -root_buf BUFx12_ASAP7_75t_L -max_skew 40 -max_sink_slew 70
+export PRE_CTS_TCL  = $(FLOW_DIR)/cts_setup.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/sram_clock_attach.tcl
+
 # Port budgets follow the built tree, so timing is repaired in the hook
-# after the SDC has been read again.
+# after the SDC has been read again. Hold is mended with the RVT delay
+# cells from here on, with a margin for extraction.
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL            = $(FLOW_DIR)/sram_clock_detach.tcl
-export POST_CTS_TCL           = $(FLOW_DIR)/sram_clock_attach.tcl
 export FLOW_SDC_FILE          = $(SDC_FILE)
+export SETUP_SLACK_MARGIN     = 10
+export HOLD_SLACK_MARGIN      = 5
+export HOLD_CELLS             = HB*xp67_ASAP7_75t_R
+
+# --------------------------------------------------------------------
+# Global route
+# --------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL     = $(FLOW_DIR)/grt_setup.tcl
+export POST_GLOBAL_ROUTE_TCL    = $(FLOW_DIR)/grt_repair.tcl
+export SKIP_INCREMENTAL_REPAIR  = 1
+export ROUTING_LAYER_ADJUSTMENT = 0.25
+
+# --------------------------------------------------------------------
+# Detailed route
+# --------------------------------------------------------------------
+
+export PRE_DETAIL_ROUTE_TCL  = $(FLOW_DIR)/route_setup.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_report.tcl
 
 # --------------------------------------------------------------------
 # Final report
 # --------------------------------------------------------------------
 
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/top_layer_rc.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl

@@ -31,6 +31,9 @@ if {[lsort -integer [dict keys $banks]] ne {0 1 2 3 4 5 6 7}} {
 # --------------------------------------------------------------------
 
 # Four columns of two rows, flush with the north and east core edges.
+# The lowest pin of an SRAM lies 48 nm above its bottom edge, so a wire
+# into it breaks the M4 corner spacing to an SRAM that abuts below. The
+# rows are therefore kept a few M4 tracks apart.
 # Columns 0 and 1 face each other across channel A (z parity 0),
 # columns 2 and 3 across channel B (z parity 1).
 set master  [[dict get $banks 0] getMaster]
@@ -47,7 +50,8 @@ set column_x [list \
     [expr {$array_left + $width + $channel}] \
     [expr {$array_left + 2 * $width + $channel}] \
     [expr {$array_left + 3 * $width + 2 * $channel}]]
-set row_y [list [expr {$core_top - 2 * $height}] [expr {$core_top - $height}]]
+set gap     $::env(SRAM_ROW_GAP_UM)
+set row_y [list [expr {$core_top - 2 * $height - $gap}] [expr {$core_top - $height}]]
 
 # --------------------------------------------------------------------
 # Placement

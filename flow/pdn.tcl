@@ -34,7 +34,10 @@ add_pdn_connect -grid core -layers {M5 M6}
 # M6 straps of the other net: the M8 straps lie midway between the M6
 # straps. Default via arrays in the stack break V6 spacing, and those
 # between M8 and M9 break the GDS check, so both get a wider cut pitch.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+# A stack is held to six rows of cuts, because its M6 pad would
+# otherwise span the whole M8 strap, beyond the 0.64 um that M6 may be
+# wide, and its V7 array would outgrow the M7 pad below it.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 6
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # --------------------------------------------------------------------
@@ -51,4 +54,4 @@ add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offse
 
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 6

@@ -60,6 +60,31 @@ dict for {interface names} $groups {
 place_pins -hor_layers $::env(PIN_LAYERS_ACROSS_X) -ver_layers $::env(PIN_LAYERS_ACROSS_Y) \
     -corner_avoidance $gap
 
+# --------------------------------------------------------------------
+# Scan pins
+# --------------------------------------------------------------------
+
+# The chains are stitched after placement, so the pin placer sees no
+# loads on the scan ports and crowds them together. They are set out
+# here instead: the south edge is cut into four quarters, one for each
+# column of four chains (scan_stitch.tcl), and each quarter holds the
+# in and out pins of its chains in turn. scan_en takes the middle.
+set scan_layer [lindex $::env(PIN_LAYERS_ACROSS_Y) 0]
+set chains     [llength [lsearch -all -glob [dict get $groups scan] scan_in*]]
+set per_column [expr {$chains / 4}]
+set quarter    [expr {($die_width - 2 * $gap) / 4.0}]
+for {set chain 0} {$chain < $chains} {incr chain} {
+    set column [expr {$chain / $per_column}]
+    set row    [expr {$chain % $per_column}]
+    set left   [expr {$gap + $column * $quarter}]
+    place_pin -pin_name "scan_in\[$chain\]" -layer $scan_layer \
+        -location [list [expr {$left + (2 * $row + 0.5) * $quarter / (2 * $per_column)}] 0] -force_to_die_boundary
+    place_pin -pin_name "scan_out\[$chain\]" -layer $scan_layer \
+        -location [list [expr {$left + (2 * $row + 1.5) * $quarter / (2 * $per_column)}] 0] -force_to_die_boundary
+}
+place_pin -pin_name scan_en -layer $scan_layer -location [list [expr {$die_width / 2}] 0] \
+    -force_to_die_boundary
+
 # The flow's own pin step is skipped once a footprint script has run,
 # so these places hold from here on.
 foreach bterm [$block getBTerms] {

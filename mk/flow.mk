@@ -19,7 +19,7 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 include tools/flow.mk
 
-.PHONY: synth outline floorplan place check-floorplan check-floorplan-bad check-vt FORCE
+.PHONY: synth outline floorplan place cts grt route final check-floorplan check-floorplan-bad check-vt FORCE
 FORCE:
 
 # ====================================================================
@@ -42,12 +42,25 @@ FLOORPLAN_INPUTS = $(FLOW_BUILD)/synth/shire_tf.v $(FLOW_BUILD)/synth/hierarchy.
                    flow/config.mk $(FLOW_OUTLINE) flow/floorplan_setup.tcl flow/pins.tcl flow/scan_swap.tcl \
                    flow/macros.tcl flow/pdn.tcl flow/pdn_check.tcl
 PLACE_INPUTS     = $(FLOW_BUILD)/floorplan.odb $(FLOW_BUILD)/floorplan.sdc $(FLOW_BUILD)/synth/hierarchy.tsv \
-                   flow/config.mk flow/regions.tcl flow/regions_release.tcl flow/place_repair.tcl \
-                   flow/place_report.tcl
+                   flow/config.mk flow/regions.tcl flow/regions_release.tcl flow/scan_stitch.tcl \
+                   flow/place_repair.tcl flow/place_report.tcl
+
+CTS_INPUTS       = $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/place.sdc constraints/func.sdc flow/config.mk \
+                   flow/cts_setup.tcl flow/sram_clock_attach.tcl flow/stage_report.tcl
+GRT_INPUTS       = $(FLOW_BUILD)/cts.odb $(FLOW_BUILD)/cts.sdc flow/config.mk flow/grt_setup.tcl \
+                   flow/grt_repair.tcl flow/stage_report.tcl
+ROUTE_INPUTS     = $(FLOW_BUILD)/grt.odb $(FLOW_BUILD)/grt.sdc flow/config.mk flow/route_setup.tcl \
+                   flow/route_report.tcl
+FINAL_INPUTS     = $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/route.sdc flow/config.mk flow/top_layer_rc.tcl \
+                   flow/final_report.tcl flow/stage_report.tcl
 
 $(eval $(call stamp,synth,$(SYNTH_INPUTS)))
 $(eval $(call stamp,floorplan,$(FLOORPLAN_INPUTS)))
 $(eval $(call stamp,place,$(PLACE_INPUTS)))
+$(eval $(call stamp,cts,$(CTS_INPUTS)))
+$(eval $(call stamp,grt,$(GRT_INPUTS)))
+$(eval $(call stamp,route,$(ROUTE_INPUTS)))
+$(eval $(call stamp,final,$(FINAL_INPUTS)))
 
 # ====================================================================
 # Synthesis
@@ -82,8 +95,36 @@ $(FLOW_BUILD)/floorplan.odb $(FLOW_BUILD)/floorplan.sdc &: $(SUMS)/floorplan.sum
 
 place: $(FLOW_BUILD)/place.odb
 
-$(FLOW_BUILD)/place.odb $(FLOW_BUILD)/place.sdc $(FLOW_BUILD)/place.def $(FLOW_BUILD)/place.v &: $(SUMS)/place.sum
+$(FLOW_BUILD)/place.odb $(FLOW_BUILD)/place.sdc $(FLOW_BUILD)/place.def $(FLOW_BUILD)/place.v \
+$(FLOW_BUILD)/scan_chains.txt &: $(SUMS)/place.sum
 	$(place_recipe)
+
+# ====================================================================
+# Clock tree and routing
+# ====================================================================
+
+cts: $(FLOW_BUILD)/cts.odb
+
+$(FLOW_BUILD)/cts.odb $(FLOW_BUILD)/cts.sdc $(FLOW_BUILD)/cts.def &: $(SUMS)/cts.sum
+	$(cts_recipe)
+
+grt: $(FLOW_BUILD)/grt.odb
+
+$(FLOW_BUILD)/grt.odb $(FLOW_BUILD)/grt.sdc $(FLOW_BUILD)/grt.def &: $(SUMS)/grt.sum
+	$(grt_recipe)
+
+route: $(FLOW_BUILD)/route.odb
+
+$(FLOW_BUILD)/route.odb $(FLOW_BUILD)/route.sdc $(FLOW_BUILD)/route.def &: $(SUMS)/route.sum
+	$(route_recipe)
+
+# Final database, DEF, GDS, netlist, SDC and SPEF, as sign-off reads them
+FINAL_FILES = $(addprefix $(FLOW_BUILD)/final/shire_tf.,odb def gds v sdc spef)
+
+final: $(FLOW_BUILD)/final/shire_tf.def
+
+$(FINAL_FILES) &: $(SUMS)/final.sum
+	$(final_recipe)
 
 # ====================================================================
 # Floorplan check
