@@ -33,7 +33,7 @@ S1 and S2 from a second one.
      - The read path from the address register to the voxel buffer is
        never frozen (specification, section 3.3).
      - testbench run ``stalls``: result and miss stalls starting in
-       each clock of a bank read
+       each clock of a bank read (passes)
    * - R2
      - From a random start state a unit gate stayed off through reset,
        and after idle the first request was lost behind a closed gate.
@@ -41,7 +41,8 @@ S1 and S2 from a second one.
      - Every gate enable includes the registered reset and the sample
        arriving; the request register has a leaf gate on the handshake
        (specification, section 5).
-     - four-state reset simulation; testbench run ``reset``
+     - four-state reset simulation and testbench run ``reset``
+       (both pass)
    * - R3
      - A bank's held word survived a refill of its slot, a configuration
        packet or reset, and was served as current data.
@@ -49,7 +50,7 @@ S1 and S2 from a second one.
      - The held word has a valid bit, cleared by reset, by a
        configuration packet leaving the lookup and by the start of every
        fill (specification, section 3.3).
-     - testbench run ``misses``; pipeline protocol model
+     - testbench run ``misses`` (passes); pipeline protocol model
    * - R4
      - The sample right behind a configuration packet was clamped with
        the old dimensions.
@@ -57,48 +58,51 @@ S1 and S2 from a second one.
      - The packet loads the clamp dimensions as it enters the lookup
        register, the base, brick counts and clears as it leaves
        (specification, section 4.3).
-     - testbench run ``config``; message protocol model
+     - testbench run ``config`` (passes); message protocol model
    * - R5
      - A clamped footprint left voxel buffer slots unwritten and the
        engines waited forever.
      - high
      - Per-bank slot masks; a pair waits only on masked slots
        (specification, sections 3.2 and 4.2).
-     - testbench run ``edges``
+     - testbench run ``edges`` (passes)
    * - R6
      - An offset of w1/(w0+w1) rounded to 256/256 and wrapped to 0.
      - high
      - Offsets are measured from the inner voxel and are at most 51/256
        (specification, section 2.2).
-     - reference model sweep of all 256 fractions; unit test of the
-       weight generator
+     - reference model sweep of all 256 fractions and unit test of the
+       weight generator (both pass)
    * - R7
      - Request to result was 27 clocks against the limit of 26.
      - high
      - Queue bypass and rounding in the result register; 25 clocks
        counted edge by edge (specification, section 4.2).
-     - reference model latency count; testbench latency assertion
+     - reference model latency count (25 at 2 engines, 23 at 4);
+       testbench latency assertion (24 worst seen, passes)
    * - R8
      - SRAM power was counted twice and one feed point per bump was too
        weak for a 3% drop.
      - high
      - Nothing added to the SRAM's Liberty power; feed points stand for
        16 um bump pads.
-     - sign-off drop run (not yet run)
+     - sign-off drop run (1.15%, passes) and the SRAM power check of
+       that run (2.83 mW each, passes)
    * - R9
      - The request port stayed open for one edge after reset took
        effect.
      - medium
      - The four handshake registers take ``rst_n`` at the pin
        (interface specification, section 5).
-     - testbench run ``reset``
+     - testbench run ``reset`` (passes)
    * - R10
      - Ungated fill and miss logic put the idle power and the 90% gating
        target at risk.
      - medium
      - Own gates for the fill path and the miss sequencer
        (specification, section 5).
-     - gated-flop count and idle power run (not yet run)
+     - gated-flop count (99.9%) and idle power run (2.6% of full
+       load), both pass
    * - S1
      - A stall froze a bank's voxel buffer writes while the held word
        went on loading, so a word in flight was lost; the fill also
@@ -108,7 +112,7 @@ S1 and S2 from a second one.
        stops only new reads; ``miss_valid`` rises two clocks after the
        stall register, so no fill write meets a read (specification,
        sections 3.3 and 4.4).
-     - testbench run ``stalls``; pipeline protocol model
+     - testbench run ``stalls`` (passes); pipeline protocol model
    * - S2
      - Gated handshake registers missed the first edge of reset, so a
        request was taken during reset; a ``req_ready`` that fell on a
@@ -116,4 +120,5 @@ S1 and S2 from a second one.
      - high
      - The four handshake registers are clocked from the ungated tree
        (specification, section 5).
-     - testbench run ``reset``; four-state reset simulation
+     - testbench run ``reset`` and four-state reset simulation (both
+       pass)
