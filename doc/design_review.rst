@@ -111,7 +111,7 @@ S1 and S2 from a second one.
      - Reads in flight complete into their reserved slots and the stall
        stops only new reads; ``miss_valid`` rises two clocks after the
        stall register, so no fill write meets a read (specification,
-       sections 3.3 and 4.4).
+       sections 3.3 and 4.5).
      - testbench run ``stalls`` (passes); pipeline protocol model
    * - S2
      - Gated handshake registers missed the first edge of reset, so a

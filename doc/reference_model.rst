@@ -16,7 +16,7 @@ specification (section 2) bit for bit, maps voxels, fill beats, miss
 addresses and configuration packets as the specification (section 3) and
 the interface specification (sections 2.2 and 3) define them, and runs a
 clock-by-clock model of the sample pipeline at the level that the
-specification (sections 3.3, 3.4 and 4.2 to 4.4) fixes. The pipeline
+specification (sections 3.3, 3.4, 4.2, 4.3 and 4.5) fixes. The pipeline
 model moves real voxel data through the SRAM words, lanes, voxel buffer
 slots and corner selection, so every result it gives is checked against
 the arithmetic.

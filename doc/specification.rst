@@ -339,7 +339,25 @@ tag and held-word valid bit as it leaves the lookup. It gives no result
 and takes no buffer entry. Samples behind it see only the new volume,
 and samples ahead keep reading their pinned slots (review finding R4).
 
-4.4 Stall
+4.4 Protocol decisions
+----------------------
+
+The brick cache protocol was model-checked before its RTL, at the
+smallest size at which requests collide (the protocol model document).
+Writing the models fixed the points below, which the RTL follows.
+
+* The held word is compared with the address of the last read issued,
+  not with the word in the read-return register. A held-word hit then
+  moves down the read path like a read, without an SRAM access.
+* The victim is chosen, and its tag invalidated, at the miss handshake.
+  Recency changes only as a sample leaves the lookup, so excluding the
+  missing sample's own hits is what prevents a livelock.
+* With S slots and at most B bricks a sample, the pin limit is S - B.
+  The block (16 - 8) sits exactly on the bound S = 2B.
+* The two clocks between the stall register and ``miss_valid`` are
+  margin; the model shows no fill write meeting a read without them.
+
+4.5 Stall
 ---------
 
 The stall is the OR of a miss in progress (from the lookup's miss until

@@ -7,13 +7,14 @@
 -- Sizes
 -- ====================================================================
 
+-- One brick per sample, so the pin limit is SLOTS - 1.
 const
   SLOTS     : 3;
   BEATS     : 2;
   READERS   : 2;
   COORDS    : 3;
-  VOLUMES   : 3;
-  VERSIONS  : 7;
+  VOLUMES   : 2;
+  VERSIONS  : 5;
   PIN_LIMIT : 2;
   RESETS    : 1;
 
@@ -24,81 +25,82 @@ const
   --   3  held word kept valid across a fill
   --   4  packet leaves the tags valid
   --   5  victim chosen without regard to pins
+  --   6  tag written valid with the first beat
   FAULT     : 0;
 
 type
-  slot_t     : 0..SLOTS-1;
-  beat_t     : 0..BEATS-1;
-  beats_t    : 0..BEATS;
-  reader_t   : 0..READERS-1;
-  coord_t    : 0..COORDS-1;
-  volume_t   : 0..VOLUMES-1;
-  version_t  : 0..VERSIONS-1;
-  rank_t     : 0..SLOTS-1;
-  count_t    : 0..SLOTS;
-  resets_t   : 0..RESETS;
+  slot_t    : scalarset(SLOTS);
+  beat_t    : 0..BEATS-1;
+  beats_t   : 0..BEATS;
+  reader_t  : 0..READERS-1;
+  coord_t   : 0..COORDS-1;
+  volume_t  : 0..VOLUMES-1;
+  version_t : 0..VERSIONS-1;
+  rank_t    : 0..SLOTS-1;
+  count_t   : 0..SLOTS;
+  resets_t  : 0..RESETS;
 
-  kind_t     : enum { SAMPLE, CONFIG };
+  kind_t    : enum { SAMPLE, CONFIG };
 
-  request_t  : record
-    valid    : boolean;
-    kind     : kind_t;
-    coord    : coord_t;
-    volume   : volume_t;
+  request_t : record
+    valid  : boolean;
+    kind   : kind_t;
+    coord  : coord_t;
+    volume : volume_t;
   end;
 
-  lookup_t   : record
-    valid    : boolean;
-    kind     : kind_t;
-    brick    : coord_t;
-    volume   : volume_t;
-    expect   : version_t;
-    waiting  : boolean;
+  lookup_t : record
+    valid   : boolean;
+    kind    : kind_t;
+    brick   : coord_t;
+    volume  : volume_t;
+    expect  : version_t;
+    waiting : boolean;
   end;
 
   reader_state_t : record
-    valid    : boolean;
-    slot     : slot_t;
-    brick    : coord_t;
-    expect   : version_t;
-    next     : beat_t;
-    behind   : boolean;
+    valid  : boolean;
+    slot   : slot_t;
+    brick  : coord_t;
+    expect : version_t;
+    read   : array [beat_t] of boolean;
+    behind : boolean;
   end;
 
-  tag_t      : record
-    valid    : boolean;
-    brick    : coord_t;
+  tag_t : record
+    valid : boolean;
+    brick : coord_t;
   end;
 
-  held_t     : record
-    valid    : boolean;
-    slot     : slot_t;
-    beat     : beat_t;
-    data     : version_t;
+  held_t : record
+    valid : boolean;
+    slot  : slot_t;
+    beat  : beat_t;
+    data  : version_t;
   end;
 
   miss_message_t : record
-    valid    : boolean;
-    brick    : coord_t;
-    volume   : volume_t;
-    victim   : slot_t;
+    valid  : boolean;
+    brick  : coord_t;
+    volume : volume_t;
+    victim : slot_t;
   end;
 
   sequencer_phase_t : enum { SEQ_IDLE, SEQ_REQUESTED, SEQ_FILLING };
 
   sequencer_t : record
-    phase    : sequencer_phase_t;
-    brick    : coord_t;
-    volume   : volume_t;
-    victim   : slot_t;
-    beats    : beats_t;
+    phase  : sequencer_phase_t;
+    brick  : coord_t;
+    volume : volume_t;
+    victim : slot_t;
+    beats  : beats_t;
   end;
 
-  l1_t       : record
-    busy     : boolean;
-    brick    : coord_t;
-    volume   : volume_t;
-    next     : beat_t;
+  l1_t : record
+    busy   : boolean;
+    brick  : coord_t;
+    volume : volume_t;
+    next   : beat_t;
   end;
 
 -- ====================================================================
@@ -126,13 +128,12 @@ var
 -- Volumes and data versions
 -- ====================================================================
 
--- Volume 0 is the 1x1x1 volume set by reset. Volumes 1 and 2 have
--- different bases and dimensions (3 and 2 bricks).
+-- Volume 0 is the 1x1x1 volume at base 0 that reset sets. Volume 1 has
+-- another base and 3 bricks. A packet may set either.
 function brick_count(v : volume_t) : count_t;
 begin
   if v = 0 then return 1; end;
-  if v = 1 then return 3; end;
-  return 2;
+  return 3;
 end;
 
 function clamp(c : coord_t; v : volume_t) : coord_t;
@@ -146,8 +147,7 @@ end;
 function version(v : volume_t; b : coord_t) : version_t;
 begin
   if v = 0 then return 1; end;
-  if v = 1 then return 2 + b; end;
-  return 5 + b;
+  return 2 + b;
 end;
 
 -- ====================================================================
@@ -253,8 +253,20 @@ begin
   undefine readers[r].slot;
   undefine readers[r].brick;
   undefine readers[r].expect;
-  undefine readers[r].next;
+  undefine readers[r].read;
   undefine readers[r].behind;
+end;
+
+-- Keep the readers packed in lookup order, so that one set of samples
+-- in flight has one state.
+procedure release_reader(r : reader_t);
+begin
+  for i : reader_t do
+    if i >= r & i < READERS - 1 then
+      readers[i] := readers[i + 1];
+    end;
+  end;
+  clear_reader(READERS - 1);
 end;
 
 procedure clear_held();
@@ -297,13 +309,16 @@ begin
 end;
 
 procedure reset_block();
+var n : count_t;
 begin
   clear_request();
   clear_lookup();
   for r : reader_t do clear_reader(r); end;
+  n := 0;
   for s : slot_t do
     clear_tag(s);
-    rank[s] := s;
+    rank[s] := n;
+    n := n + 1;
   end;
   clear_held();
   clear_to_sequencer();
@@ -312,6 +327,23 @@ begin
   clamp_volume := 0;
   lookup_volume := 0;
   issue_volume := 0;
+end;
+
+-- The clamp uses the dimensions held before the edge, as the register
+-- does when a sample enters in the clock that a packet leaves.
+procedure enter_lookup();
+begin
+  lookup.valid := true;
+  lookup.kind := request.kind;
+  if request.kind = CONFIG then
+    lookup.volume := request.volume;
+    if FAULT != 1 then clamp_volume := request.volume; end;
+  else
+    lookup.brick := clamp(request.coord, clamp_volume);
+    lookup.expect := version(request.volume, clamp(request.coord, request.volume));
+    lookup.waiting := false;
+  end;
+  clear_request();
 end;
 
 -- ====================================================================
@@ -329,6 +361,10 @@ begin
       clear_held();
     end;
     sram[sequencer.victim][index] := data;
+    if FAULT = 6 then
+      tags[sequencer.victim].valid := true;
+      tags[sequencer.victim].brick := sequencer.brick;
+    end;
     sequencer.beats := sequencer.beats + 1;
     if sequencer.beats = BEATS then
       tags[sequencer.victim].valid := true;
@@ -374,7 +410,7 @@ end;
 
 ruleset v : volume_t do
   rule "request a configuration packet"
-    !request.valid & v != 0
+    !request.valid
   ==>
   begin
     request.valid := true;
@@ -401,17 +437,7 @@ rule "enter lookup"
   request.valid & !lookup.valid
 ==>
 begin
-  lookup.valid := true;
-  lookup.kind := request.kind;
-  if request.kind = CONFIG then
-    lookup.volume := request.volume;
-    if FAULT != 1 then clamp_volume := request.volume; end;
-  else
-    lookup.brick := clamp(request.coord, clamp_volume);
-    lookup.expect := version(request.volume, clamp(request.coord, request.volume));
-    lookup.waiting := false;
-  end;
-  clear_request();
+  enter_lookup();
 end;
 
 -- ====================================================================
@@ -421,9 +447,10 @@ end;
 rule "packet leaves the lookup"
   lookup.valid & lookup.kind = CONFIG
 ==>
+var v : volume_t;
 begin
-  if FAULT = 1 then clamp_volume := lookup.volume; end;
-  lookup_volume := lookup.volume;
+  v := lookup.volume;
+  lookup_volume := v;
   if FAULT != 4 then
     for s : slot_t do clear_tag(s); end;
   end;
@@ -432,6 +459,8 @@ begin
     if readers[r].valid then readers[r].behind := true; end;
   end;
   clear_lookup();
+  if request.valid then enter_lookup(); end;
+  if FAULT = 1 then clamp_volume := v; end;
 end;
 
 rule "sample hits and leaves the lookup"
@@ -451,10 +480,11 @@ begin
   readers[r].slot := s;
   readers[r].brick := lookup.brick;
   readers[r].expect := lookup.expect;
-  readers[r].next := 0;
+  for b : beat_t do readers[r].read[b] := false; end;
   readers[r].behind := false;
   touch(s);
   clear_lookup();
+  if request.valid then enter_lookup(); end;
 end;
 
 rule "sample misses"
@@ -538,29 +568,27 @@ end;
 
 -- The crossbar may offer a beat with no miss outstanding; it must be
 -- dropped without blocking the port.
-ruleset b : beat_t do
-  rule "stray fill beat"
-    !l1.busy
-  ==>
-  begin
-    take_beat(b, 0);
-  end;
+rule "stray fill beat"
+  !l1.busy
+==>
+begin
+  take_beat(0, 0);
 end;
 
 -- ====================================================================
 -- Samples past the lookup
 -- ====================================================================
 
-ruleset r : reader_t do
+-- A bank list may take the words of a slot in any order, so a sample
+-- reads its words in any order.
+ruleset r : reader_t; b : beat_t do
   rule "read a word"
-    readers[r].valid
+    readers[r].valid & !readers[r].read[b]
   ==>
   var data : version_t;
       s : slot_t;
-      b : beat_t;
   begin
     s := readers[r].slot;
-    b := readers[r].next;
     if held.valid & held.slot = s & held.beat = b then
       data := held.data;
     else
@@ -571,10 +599,9 @@ ruleset r : reader_t do
       held.data := data;
     end;
     assert data = readers[r].expect "sample reads data of another brick";
-    if b = BEATS - 1 then
-      clear_reader(r);
-    else
-      readers[r].next := b + 1;
+    readers[r].read[b] := true;
+    if forall i : beat_t do readers[r].read[i] end then
+      release_reader(r);
     end;
   end;
 end;
