@@ -331,7 +331,7 @@ to shift to the last, and its ``scan_out`` port.
 a buffer tree of its own. The loads are cut across the longer side into
 two to four slices of equal count, down to clusters of at most 48 pins
 within 45 um of half perimeter. Each cluster has a ``BUFx6f`` at its
-centre and each cut a ``BUFx8`` that drives the slices below it (871
+centre and each cut a ``BUFx8`` that drives the slices below it (875
 buffers). The tree's nets are kept from later repair, since
 ``scan_en`` is held by case analysis in both modes, so no repair would
 see their slews. The worst slew at an SE pin is about 180 ps at SS
@@ -354,8 +354,8 @@ that the tree builder does not give them a macro tree of their own. The
 four SRAMs of each channel then share a ``BUFx12`` in the middle of the
 channel, fed from the nearest pin of the trunk (the port net or the
 nets of the first two buffers), and each SRAM has a ``BUFx8`` beside its
-clock pin, which loads 25 fF. The SRAMs then see the clock about 100 ps
-ahead of their own registers. This gives their inputs the 50 ps of hold
+clock pin, which loads 25 fF. The SRAMs then see the clock about 180 ps
+ahead of their own registers at the slow corner. This gives their inputs the 50 ps of hold
 that the macro asks for, while the macro's 218 ps from clock to output
 covers hold at the read-return registers.
 
@@ -363,9 +363,9 @@ After the tree the constraints are read again with the tree built, so
 that the port delays count from the mean clock arrival, and setup and
 hold are repaired. Hold is mended with the RVT delay cells
 (``HB1xp67`` to ``HB4xp67``), which give about three times the delay of
-the smallest buffer in the same area, up to 5 ps of slack beyond the 8 ps
-of hold uncertainty. Setup is repaired to 10 ps beyond the 30 ps of
-uncertainty. The unit gates see the clock about 200 ps early, so their
+the smallest buffer in the same area, up to 8 ps of slack beyond the 8 ps
+of hold uncertainty. Only the ends that miss that margin are padded. Setup is repaired to 10 ps beyond the 30 ps of
+uncertainty. The unit gates see the clock about 190 ps early, so their
 enables lose that much of the period. Each stage report lists their
 slack apart.
 
@@ -378,19 +378,23 @@ slow corner unless stated.
    * - Figure
      - Value
    * - Clock buffers (tree and SRAM branch)
-     - 2,606
+     - 2,518
    * - Levels from the port to a register
-     - 8 to 10
+     - 6 to 9
    * - Register latency, slow corner
-     - 301 to 343 ps, mean 320 ps
+     - 271 to 308 ps, mean 288 ps
    * - Register latency, fast corner
-     - 178 to 209 ps, mean 191 ps
-   * - SRAM clock latency, fast corner
-     - about 115 ps
+     - 154 to 179 ps, mean 165 ps
+   * - SRAM clock latency, slow corner
+     - about 111 ps
    * - Worst port register from the mean
-     - 19 ps (slow), 13 ps (fast)
+     - 17 ps (slow), 10 ps (fast)
    * - Worst unit gate enable slack
-     - 60 ps
+     - 157 ps
+   * - Worst stage gate enable slack
+     - 79 ps
+   * - Hold cells
+     - 1,356
 
 10 Routing and fill
 ===================

@@ -96,7 +96,7 @@ export POST_CTS_TCL = $(FLOW_DIR)/sram_clock_attach.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC_FILE          = $(SDC_FILE)
 export SETUP_SLACK_MARGIN     = 10
-export HOLD_SLACK_MARGIN      = 5
+export HOLD_SLACK_MARGIN      = 8
 export HOLD_CELLS             = HB*xp67_ASAP7_75t_R
 
 # --------------------------------------------------------------------

@@ -15,7 +15,7 @@ and a GDS for the first time: scan stitching after global placement,
 the clock tree with the SRAM clocks on its trunk, repair after the tree
 and on the global routes, detailed routing with fill, and the final
 views. The timing checks of sign-off were then run on the final DEF.
-The RTL was that of the working tree after commit 4519789, at 4 engines,
+The RTL was that of commit b3ae417, at 4 engines,
 on 8 threads.
 
 2 Fixes on the way

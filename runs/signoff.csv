@@ -1,0 +1,21 @@
+name,figure,value
+shire_tf,bench_clocks_per_sample,5.135
+shire_tf,bench_idle_end_ns,12832
+shire_tf,bench_idle_start_ns,10832
+shire_tf,bench_latency_clocks,24
+shire_tf,bench_load_end_ns,10832
+shire_tf,bench_load_start_ns,24
+shire_tf,bench_workload_misses,16
+shire_tf,bench_workload_samples,2104
+shire_tf,cell_area_um2,9779.13
+shire_tf,core_area_um2,27191.1
+shire_tf,die_area_um2,28665.4
+shire_tf,excepted_endpoints,0
+shire_tf,exceptions,2
+shire_tf,hold_slack_ns,0.005504
+shire_tf,period_ns,1
+shire_tf,power_mw,43.7162
+shire_tf,setup_slack_ns,0.030321
+shire_tf,synth_cells,47180
+shire_tf,timed_endpoints,55946
+shire_tf,wire_length_um,457711
