@@ -60,6 +60,40 @@ area after the stage, without the SRAMs.
      - not reached
      - not reached
      - 9,857
+   * - r03
+     - b3ae417
+     - routed and extracted, timing sign-off
+     - 55,469
+     - +36.7
+     - 0
+     - +7.9
+     - 54 (reserve only)
+     - 0 (router), DRC not run
+     - 9,840
+   * - r04
+     - b3ae417
+     - whole sign-off, 3 checks failed
+     - 56,736
+     - +38.4
+     - 0
+     - +7.4
+     - 34 (reserve only)
+     - 258 (2 rules)
+     - 9,901
+   * - r05
+     - b3ae417
+     - whole sign-off passed
+     - 54,914
+     - +30.3
+     - 0
+     - +5.5
+     - 12 (reserve only)
+     - 0
+     - 9,779
 
-The reference model's run is recorded in ``model.rst``, and run r02,
-which also covers r01, in ``r02/record.rst``.
+From r03 on, WNS and hold are the sign-off figures on the extracted
+layout, with the propagated tree. Overflow counts the tracks over the
+capacity that global routing keeps free for detailed routing; no edge
+lacks tracks. The reference model's run is recorded in ``model.rst``,
+run r02, which also covers r01, in ``r02/record.rst``, and each later
+run in ``rNN/record.rst``.
