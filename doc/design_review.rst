@@ -86,7 +86,7 @@ S1 and S2 from a second one.
      - high
      - Nothing added to the SRAM's Liberty power; feed points stand for
        16 um bump pads.
-     - sign-off drop run (1.15%, passes) and the SRAM power check of
+     - sign-off drop run (1.44% in r05, passes) and the SRAM power check of
        that run (2.83 mW each, passes)
    * - R9
      - The request port stayed open for one edge after reset took
@@ -101,7 +101,7 @@ S1 and S2 from a second one.
      - medium
      - Own gates for the fill path and the miss sequencer
        (specification, section 5).
-     - gated-flop count (99.9%) and idle power run (2.6% of full
+     - gated-flop count (99.9%) and idle power run (2.4% of full
        load), both pass
    * - S1
      - A stall froze a bank's voxel buffer writes while the held word
