@@ -69,7 +69,7 @@ area after the stage, without the SRAMs.
      - +7.9
      - 54 (reserve only)
      - 0 (router), DRC not run
-     - 9,840
+     - 9,840 (global route)
    * - r04
      - b3ae417
      - whole sign-off, 3 checks failed
@@ -93,7 +93,7 @@ area after the stage, without the SRAMs.
 
 From r03 on, WNS and hold are the sign-off figures on the extracted
 layout, with the propagated tree. Overflow counts the tracks over the
-capacity that global routing keeps free for detailed routing; no edge
-lacks tracks. The reference model's run is recorded in ``model.rst``,
+capacity that global routing keeps free for detailed routing, and no
+edge lacks tracks. The reference model's run is recorded in ``model.rst``,
 run r02, which also covers r01, in ``r02/record.rst``, and each later
 run in ``rNN/record.rst``.
