@@ -85,7 +85,112 @@ must feed the macro's M9 straps at that pitch or better.
 7 Views
 =======
 
-The hand-off views are the routed database and GDS, the LEF, Liberty
-models at SS, TT and FF, the scan-inserted netlist, the SPEF and the
-SDC for each mode. ``make views`` builds them from a clean checkout.
-Figures that rest on the SRAM's typical-only timing view are estimates.
+The hand-off views are built from the final layout by ``make views``
+into ``build/shire_tf/views/``. The target depends on the final layout,
+so a change to the RTL, the constraints or the layout scripts rebuilds
+the layout first. The views are listed below with the way each is made.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+     - Made by
+   * - ``shire_tf.odb``, ``shire_tf.def``
+     - routed database, and the same layout as DEF
+     - copies of the final layout
+   * - ``shire_tf.gds``
+     - layout, with each SRAM as an empty cell to be replaced by its
+       layout at the chip merge
+     - copy of the final GDS
+   * - ``shire_tf.lef``
+     - abstract with pins on M4 to M7, supply pins on M8 and M9, and
+       obstructions
+     - ``write_abstract_lef`` on the final DEF
+   * - ``shire_tf_SS.lib``, ``shire_tf_TT.lib``, ``shire_tf_FF.lib``
+     - timing models of the functional mode
+     - ``write_timing_model``, one session for each corner
+   * - ``shire_tf.v``
+     - routed netlist with the scan chains stitched, without physical
+       cells
+     - copy of the final netlist
+   * - ``shire_tf_SS.spef``, ``shire_tf_TT.spef``, ``shire_tf_FF.spef``
+     - extracted parasitics
+     - copies of the final extraction
+   * - ``shire_tf_func.sdc``, ``shire_tf_shift.sdc``
+     - constraints of each mode
+     - ``write_sdc`` after the mode's constraints are read on the final
+       layout
+
+Each timing model is written in a session that holds the final DEF, the
+cell Liberty of its corner and the SPEF. Only one corner is loaded,
+because a fast model written with the slow corner also loaded took the
+slow clock-to-output delays. The functional constraints are read
+without their ``set_driving_cell`` lines, because the model would count
+the clock port's driver into every arc. These lines are removed from
+``constraints/func.sdc`` when the views are built, so no second copy of
+the constraints is kept. The setup and hold constraints of a model
+include the block's own derates (5% on cells and nets, 10% on the
+SRAM). Its delay arcs, clock-to-output and clock insertion, are written
+without derates, so the chip's derates apply to them as to any cell.
+Clock uncertainty is left to the chip. The SRAM has a typical view only,
+so figures at SS and FF that pass through it are estimates.
+
+Two groups of ports have no arcs in the models. ``scan_en`` is held at 0
+by case analysis in the functional mode, and ``miss_addr[9:0]`` is tied
+low, because bricks are 1 KiB-aligned. ``scan_in`` has setup and hold
+arcs, since the scan flops' SI pins are checked in both modes.
+
+The ASAP7 extraction rules hold one RC corner, so the three SPEF files
+are one extraction under three names. The constraints are written with
+the SS and FF corners loaded, so the register that every port budget
+counts from is the one nearest the mean clock arrival at both corners.
+It is named in each ``-reference_pin``, and the files need no script
+outside the views. Times are in ps and capacitances in fF.
+
+``make views`` ends with a read-back check, ``flow/check_views.tcl``,
+which reads every view with OpenROAD and OpenSTA and compares it with
+the ports of the RTL top as Yosys lists them. The items below must all
+pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Checked
+   * - Liberty models
+     - Read by OpenSTA. Pin names and directions equal the RTL's 424
+       ports, with VDD and VSS as supply pins and ``tex_clk`` as the only
+       clock. Every input but the clock has setup and hold arcs to
+       ``tex_clk``, every output has an arc from it, and the clock has
+       its insertion arcs. The TT model is faster than the SS model, and
+       the FF model faster than the TT model, in both the latest
+       insertion and the first clock-to-output arc.
+   * - LEF abstract
+     - Read by OpenROAD before any Liberty, so that no Liberty clock pin
+       marks the LEF pin. Pins equal the RTL's ports, ``tex_clk`` has
+       ``USE CLOCK``, VDD and VSS are present, and every pin has a shape.
+   * - Netlist
+     - Linked with the SS cells. Ports equal the RTL's, and every
+       ``scan_out`` bit is driven by a scan flop through buffers alone.
+   * - Constraints
+     - Each file is read on the netlist, and every object query in it
+       matches. In the functional mode no endpoint is unconstrained, no
+       register is unclocked and no input lacks a delay.
+   * - Parasitics
+     - Each file is read on the netlist, and every net that reaches a
+       load is annotated.
+
+Some properties are not checked here. The GDS is not read back, because
+it is a copy of the file that sign-off checks by DRC and LVS. The
+endpoints of the shift mode are not judged, because OpenSTA passes no
+clock edge through an ASAP7 clock gate whose SE pin is held at 1, and so
+leaves every gated register unclocked in that mode. Sign-off times them.
+The models are not compared with flat timing of the block inside a
+chip, and the LEF obstructions are not compared with the layout.
+
+``make check-views-bad`` runs the same check on views with planted
+faults in ``tests/cases/views_bad/`` (a missing port, an extra port, a
+clock pin marked as a signal, missing arcs, a fast model with slow
+delays, scan outputs tied low and a reference pin that matches nothing).
+It passes only when the check refuses each fault.

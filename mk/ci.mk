@@ -22,6 +22,7 @@ CI_STEPS = model=model-test \
            own_checks=own-checks \
            own_checks_bad_input=own-checks-bad \
            sram_power_bad_input=sram-power-bad \
+           views_bad_input=check-views-bad \
            equivalence=lec \
            early=signoff-early
 
