@@ -90,6 +90,16 @@ area after the stage, without the SRAMs.
      - 12 (reserve only)
      - 0
      - 9,779
+   * - r06
+     - 083ff2d
+     - make signoff from a clean checkout, passed
+     - 54,914
+     - +30.3
+     - 0
+     - +5.5
+     - 12 (reserve only)
+     - 0
+     - 9,779
 
 From r03 on, WNS and hold are the sign-off figures on the extracted
 layout, with the propagated tree. Overflow counts the tracks over the
