@@ -183,8 +183,10 @@ each covers are those of the design review.
        voxel buffer. A result stall swept over 32 offsets behind a
        sample that reads 2 or 8 words a bank, and a miss stall swept
        over 14 offsets behind a resident sample, so that each starts in
-       each clock of a bank read. Then misses under back-pressure, and ``res_ready`` held low
-       for 1,500 clocks with 80 requests offered.
+       each clock of a bank read. Then misses under back-pressure, and
+       ``res_ready`` held low for 1,500 clocks with 80 requests offered.
+       Last, the late and idle bank cases of section 7, in every bank
+       and voxel buffer entry.
      - R1, S1
      - pass
    * - ``misses`` (3, 13)
@@ -248,7 +250,15 @@ Target                      Runs
 ``make bench``              every run of ``design.json`` in the simulator
 ``make bench-verilator``    every run, built with Verilator as sign-off builds it
 ``make reset-x``            the four-state reset run, every flop unknown at start
+``make reset-x-bad``        the same run on a copy of the RTL without the reset
+                            of ``req_ready``, which must fail
 ==========================  =====================================================
+
+``make reset-x-bad`` copies the RTL to ``build/tb/reset_x_bad/``, removes
+``rst_n`` from the ``req_ready`` register of the copy and runs
+``reset_x`` on it. It passes only when that run ends in ``BENCH FAIL``
+with the line ``control output unknown after reset: req_ready x``, and
+fails when the reset term is no longer found in ``rtl/tf_request.v``.
 
 Logs are written to ``build/tb/``. A run passes when it exits cleanly
 and its last line is ``BENCH PASS``.
@@ -257,8 +267,8 @@ and its last line is ``BENCH PASS``.
 =========
 
 Every run passes on the RTL in Verilator and in the simulator, and
-``make reset-x`` passes. Sign-off's ``lock``, ``design`` and ``bench``
-checks pass. The figures of those runs, at the default of 4 engines,
+``make reset-x`` and ``make reset-x-bad`` pass. Sign-off's ``lock``,
+``design``, ``bench``, ``coverage`` and ``mutants`` checks pass. The figures of those runs, at the default of 4 engines,
 are given below.
 
 =============================  ========  =========  ==========================
@@ -267,7 +277,7 @@ Figure                         Measured  Limit      Note
 Workload clocks per sample     5.135     6.0        model estimate 5.142
 Worst checked latency          24        26         model 23, 24 with a held word
 Workload misses                16        (none)     the cold misses only
-Processor time of all runs     1.8 s     40 s       Verilator, sign-off build
+Processor time of all runs     2.4 s     40 s       Verilator, sign-off build
 =============================  ========  =========  ==========================
 
 The bench was also tried against faults seeded by hand in a copy of the
@@ -296,14 +306,130 @@ lookup takes the sample behind a packet only after the packet has left.
 A victim chosen without regard to pins is the same victim, because the
 slots of every sample in flight are more recent than any unpinned slot.
 
-Sign-off's coverage check passes, with every line and 97.5% of the
+Sign-off's coverage check passes, with every line and 97.6% of the
 branches reached. The branches left are the saturation of the UNORM16
 rounding, which no filter value reaches, and the stalled arms of a few
-stage enables. Sign-off's mutant check passes, with 28 of 30 mutants
-caught over all modules and 14 of 20 in control logic, the bar. Five of
-the six control survivors change only a clock gate enable, the SRAM
-enable in idle or reset, or the held-word clear at a configuration
-packet, which the clear at the next fill makes redundant. Gate-level
-runs have not been judged yet. The ``protocol`` run is built from the
+stage enables. Sign-off's mutant check passes, with 30 of 30 mutants
+caught over all modules and 15 of 20 in control logic, as section 7
+gives. Gate-level runs have not been judged yet. The ``protocol`` run is built from the
 seeded faults of the protocol models, since their counterexample traces
 were not available to the bench.
+
+7 Mutants
+=========
+
+Sign-off's mutant check draws 30 mutants over all modules, of which 26
+must be caught, and 20 in control logic, of which 14 must be caught.
+With the runs of section 4 it catches 30 of 30 and 15 of 20.
+
+7.1 Late and idle banks
+-----------------------
+
+A voxel buffer slot whose written flag is set too early lets the engines
+take a sub-fetch pair before the bank's word has arrived, and they read
+the voxel that the slot held for the sample four entries back. This
+shows at the ports only when that bank writes that slot last of all the
+slots of the pair, at least one clock after the pair could otherwise be
+taken. Random traffic seldom does so for a given bank, slot and entry.
+The ``stalls`` run therefore ends with the three parts below, each over
+all 8 banks and all 4 buffer entries. A filler sample sets which entry
+the target sample gets, and the fraction of each axis is 0 or 255 so
+that the target slot carries a tree weight of 5/6 and a lerp weight of
+at least 0.2 per axis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Part
+     - Sequence
+   * - Late slot
+     - Two backlog samples give the bank 8 words and every other bank at
+       most 4. The target sample that follows splits the bank's word
+       groups in x and y, or sits on the y face so that the bank serves
+       only ay = 0. Its last slot in list order is 3 or 7 (split) and 1 or
+       5 (face). With the held word of the sample before it taken first,
+       it is 6 (the same sample before it) or 2 and 0 (a sample two voxels
+       lower in z before it). Slots 0 to 3 and 5 to 7, 224 cases.
+   * - Late slot 4
+     - Slot 4 is written in the clock after the bank's last word of
+       az = 0, so it can be late only across a stall between those two
+       reads. A miss behind the repeated face sample is swept over 11
+       request offsets around that clock. 32 cases.
+   * - Idle bank
+     - A sample on the x and z faces leaves the bank's read-return
+       registers on its last word, which serves slot 2. Three samples
+       beyond the x face give the bank nothing to read. The fifth sample,
+       in the same entry and one voxel lower in z, finds the bank one word
+       behind on slot 2, because it takes its held word (an az = 1 word)
+       first. 32 cases.
+
+Each part was checked against its class of fault, seeded one at a time
+in a scratch copy of the RTL, with the ``stalls`` run of the seed
+listed. Every fault below was caught.
+
+========================================================  ======  ====
+Seeded fault                                              Faults  Seed
+========================================================  ======  ====
+Written flag held set (every bank, entry and slot)        256     2
+Written flag not cleared by its list write (same)         256     12
+Read-return valid taken as set for slot 2 of each entry   32      12
+========================================================  ======  ====
+
+The idle bank part aims at slot 2 alone. The same read-return fault on
+the other seven slots of each entry (224 faults) is not caught by the
+``stalls`` run with seed 2.
+
+7.2 Survivors
+-------------
+
+The survivors of the check before these parts, and the outcome now, are
+given below. Numbers are those of sign-off's draw, which depends on the
+text of each expression.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - No.
+     - Change
+     - Outcome
+   * - 0
+     - Bank 1, written flag of entry 3, slot 6, stuck at 1
+     - Caught by ``stalls`` (late slot, slot 6)
+   * - 15
+     - Bank 0, list write of entry 1 does not clear the flag of slot 2
+     - Caught by ``stalls`` (late slot, slot 2)
+   * - 115
+     - Bank 5, read-return valid stuck at 1 for entry 2, slot 2
+     - Caught by ``stalls`` (idle bank)
+   * - 99, 111
+     - Banks 2 and 1, ``address_enable`` set by reset
+     - Not observable. The SRAM is read while reset is asserted, and the
+       word lands in the held word, which reset marks invalid.
+   * - 107
+     - Bank 7, ``address_enable`` stuck at 1
+     - Not observable. The SRAM is read in every clock, and each read
+       loads the held word again with the SRAM word at the address
+       register. That is the held word's own address or a fill address,
+       and a fill clears the held word, so any held word that is used
+       still has its value.
+   * - 103
+     - Lookup clock gate enable stuck at 1
+     - Not observable. Every register behind the gate has its own load
+       condition or loads the value that it already holds in a clock in
+       which the gate would be off, so only power changes.
+   * - 113
+     - Bank 6, held-word clear taken during a stall instead of when a
+       configuration packet leaves the lookup
+     - No value changes. A held word stays valid only while its SRAM word
+       is unchanged, because every fill clears it, and a packet
+       invalidates every brick, so a fill comes before any sample of the
+       new volume is read. The clear at the packet is therefore
+       redundant. Only the order in which a lagging bank takes its words
+       can change, and with it the clock at which a result leaves. The
+       bench does not model result timing beyond the latency check.
+
+Sign-off neither proved nor set aside any of the five, and they stay
+within the 6 survivors that the control bar allows.
+

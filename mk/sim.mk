@@ -21,7 +21,7 @@ TB_RUNS = python3 -c 'import json; print("\n".join(json.load(open("design.json")
 # A run passes when it exits cleanly and its last line is BENCH PASS.
 TB_VERDICT = tail -n 40 $$log | grep -v -e '^FIGURE ' -e '^- ' -e '^\s*$$' | tail -n 1 | grep -qx 'BENCH PASS'
 
-.PHONY: sim bench bench-verilator reset-x
+.PHONY: sim bench bench-verilator reset-x reset-x-bad
 
 # ------------------------------------------------------------------
 # Simulator, four states
@@ -56,6 +56,28 @@ reset-x:
 		+test=reset_x +period_ns=$(PERIOD_NS) > $$log 2>&1; status=$$?; \
 	tail -n 4 $$log; \
 	test $$status -eq 0 && $(TB_VERDICT) || { echo "reset-x: failed, see $$log"; exit 1; }
+
+# The same run must fail on a handshake register that misses its reset.
+# A copy of the RTL under the build folder drops rst_n from req_ready,
+# and the run must end in BENCH FAIL with req_ready unknown after the
+# first edge of reset.
+RESET_BAD      = $(TB_BUILD)/reset_x_bad
+RESET_BAD_LINE = control output unknown after reset: req_ready x
+
+reset-x-bad:
+	@rm -rf $(RESET_BAD)
+	@mkdir -p $(RESET_BAD)/rtl
+	@cp $(TB_RTL) $(RESET_BAD)/rtl/
+	@sed -i 's/req_ready <= rst_n & /req_ready <= /' $(RESET_BAD)/rtl/tf_request.v
+	@if cmp -s rtl/tf_request.v $(RESET_BAD)/rtl/tf_request.v; then \
+		echo "reset-x-bad: the reset term of req_ready was not found in rtl/tf_request.v"; exit 1; fi
+	@log=$(RESET_BAD)/reset_x.log; \
+	$(SIM) --top $(TB_TOP) --timescale 1ns/1ps --threads $(TB_THREADS) $(TB_MODELS) \
+		$(addprefix $(RESET_BAD)/,$(TB_RTL)) $(TB_FILES) +test=reset_x +period_ns=$(PERIOD_NS) > $$log 2>&1; \
+	grep -m 1 -e '$(RESET_BAD_LINE)' $$log; \
+	if grep -q -e '$(RESET_BAD_LINE)' $$log && grep -q '^BENCH FAIL' $$log && ! $(TB_VERDICT); then \
+		echo "reset-x-bad: the four-state reset check failed as it must"; \
+	else echo "reset-x-bad: the check did not catch req_ready without reset, see $$log"; exit 1; fi
 
 # ------------------------------------------------------------------
 # Verilator, built as sign-off builds the bench

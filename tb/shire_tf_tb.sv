@@ -547,6 +547,200 @@ module shire_tf_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Stall run parts: a late or idle bank
+  // ------------------------------------------------------------------
+
+  // Voxel i = 8b + 2 puts the even voxels of a footprint in two word
+  // groups and the odd ones in one, and 8b + 4 does the reverse.
+  function automatic int split_at(int brick, int parity);
+    return 8 * brick + (parity == 1 ? 4 : 2);
+  endfunction
+
+  // Fraction 0 gives pair 0 of the axis the tree weight 5/6 and an outer
+  // lerp weight of 0.2, and fraction 255 does so for pair 1, so a wrong
+  // voxel in that sub-fetch always moves the result.
+  function automatic bit [19:0] voxel_at(int i, bit pair);
+    return axis_at(i, pair ? 8'd255 : 8'd0);
+  endfunction
+
+  // Buffer entries are given in request order from reset, and the stalls
+  // run has no reset after its first, so the sample count sets the entry.
+  // Fillers are pushed until the sample after the next ahead ones lands
+  // in the entry, with at least three fillers, so that the entry last
+  // held a filler.
+  task automatic align_entry(coordinates_t filler, int entry, int ahead);
+    int count;
+    count = 3 + ((entry - accepted - 3 - ahead) % 4 + 4) % 4;
+    repeat (count)
+      push_sample(filler, 0);
+    drain();
+  endtask
+
+  // Each bank in turn writes the last slot of a sub-fetch pair a clock or
+  // more after the other banks, in every entry. Two backlog samples give
+  // the bank 8 words and every other bank at most 4. The target sample
+  // splits the bank's word groups in x and y (last slots 3 and 7), or
+  // lies on the y face, where the bank serves ay = 0 alone (1 and 5). A
+  // held word taken first makes it 6 after the same sample, or 2 and 0
+  // after the sample two voxels lower in z.
+  task automatic late_bank_slots();
+    for (int bank = 0; bank < 8; bank++) begin
+      int      px;
+      int      py;
+      int      pz;
+      volume_t volume;
+      px = bank & 1;
+      py = (bank >> 1) & 1;
+      pz = bank >> 2;
+      volume = make_volume(32'h0a00_0000 + 32'(random_below(16)) * 32'h0100_0000 + 32'(bank) * 32'h0010_0000,
+                           32, py == 1 ? 31 : 32, 32);
+      send_config(volume);
+
+      for (int slot = 0; slot < 8; slot++) begin
+        int  ax;
+        int  ay;
+        int  az;
+        int  held;
+        ax = slot & 1;
+        ay = (slot >> 1) & 1;
+        az = slot >> 2;
+        case (slot)
+          6:       held = 1;
+          0, 2:    held = 2;
+          default: held = 0;
+        endcase
+
+        // Slot 4 needs a stall
+        if (slot == 4)
+          continue;
+
+        for (int entry = 0; entry < 4; entry++) begin
+          coordinates_t backlog;
+          coordinates_t filler;
+          coordinates_t target;
+          coordinates_t previous;
+          backlog  = {voxel_at(split_at(entry, px), 1'b1), voxel_at(split_at(3, py), 1'b1), voxel_at(pz == 1 ? 30 : 0, 1'b0)};
+          filler   = {voxel_at(8 * entry + 5, 1'b0), voxel_at(29, 1'b0), voxel_at(pz == 1 ? 29 : 1, 1'b0)};
+          target   = {voxel_at(split_at(entry, px), ax == 1),
+                      voxel_at(ay == 0 ? int'(volume.last_y) : split_at(1, py), ay == 1),
+                      voxel_at(11, az == 1)};
+          previous = target;
+          if (held == 2)
+            previous.z = voxel_at(9, az == 1);
+
+          // Resident bricks
+          push_sample(backlog, 0);
+          push_sample(target, 0);
+          push_sample(previous, 0);
+          push_sample(filler, 0);
+          drain();
+
+          align_entry(filler, entry, held == 0 ? 2 : 3);
+          push_sample(backlog, 0);
+          push_sample(backlog, 0);
+          if (held != 0)
+            push_sample(previous, 0);
+          push_sample(target, 0);
+          drain();
+        end
+      end
+    end
+  endtask
+
+  // Slot 4 of a bank is written in the clock after its last word of
+  // az = 0, so it can be late only across a stall that starts between
+  // those two reads. A miss right behind the repeated sample is swept
+  // over the offsets around that clock, for every bank and entry.
+  task automatic late_bank_stall();
+    int cold;
+    cold = 0;
+    for (int bank = 0; bank < 8; bank++) begin
+      int      px;
+      int      py;
+      int      pz;
+      volume_t volume;
+      px = bank & 1;
+      py = (bank >> 1) & 1;
+      pz = bank >> 2;
+      volume = make_volume(32'h0b00_0000 + 32'(random_below(16)) * 32'h0100_0000 + 32'(bank) * 32'h0010_0000,
+                           32, py == 1 ? 31 : 32, 32);
+      send_config(volume);
+
+      for (int entry = 0; entry < 4; entry++)
+        for (int offset = 15; offset <= 25; offset++) begin
+          coordinates_t backlog;
+          coordinates_t filler;
+          coordinates_t target;
+          coordinates_t missing;
+          backlog = {voxel_at(split_at(entry, px), 1'b1), voxel_at(split_at(3, py), 1'b1), voxel_at(pz == 1 ? 30 : 0, 1'b0)};
+          filler  = {voxel_at(8 * entry + 5, 1'b0), voxel_at(29, 1'b0), voxel_at(pz == 1 ? 29 : 1, 1'b0)};
+          target  = {voxel_at(split_at(entry, px), 1'b0), voxel_at(int'(volume.last_y), 1'b0), voxel_at(11, 1'b1)};
+
+          // Sixteen bricks that no other sample here reads, in turn
+          missing = {voxel_at(8 * (cold % 4) + 1, 1'b0), voxel_at(16 * ((cold / 4) % 2) + 1, 1'b0),
+                     voxel_at(16 * ((cold / 8) % 2) + 1, 1'b0)};
+          cold++;
+
+          push_sample(backlog, 0);
+          push_sample(target, 0);
+          push_sample(filler, 0);
+          drain();
+          align_entry(filler, entry, 3);
+          push_sample(backlog, 0);
+          push_sample(backlog, 0);
+          push_sample(target, 0);
+          push_sample(target, 0);
+          push_sample(missing, offset);
+          drain();
+        end
+    end
+  endtask
+
+  // A bank that serves nothing for three samples keeps the return
+  // registers of its last word, which served slot 2, until the same entry
+  // comes round again. That sample then finds the bank one word behind on
+  // slot 2, the last of its az = 0 slots: the bank takes its held word
+  // (an az = 1 word) first, and every other bank is done in 2 words.
+  // The first sample lies on the x and z faces, where the bank serves
+  // ax = 0 alone and one z word for both pairs, the next three beyond the
+  // x face, where it serves nothing, and the fifth one voxel lower in z.
+  task automatic idle_bank_slot();
+    for (int bank = 0; bank < 8; bank++) begin
+      int           px;
+      int           py;
+      int           pz;
+      volume_t      volume;
+      coordinates_t first;
+      coordinates_t beyond;
+      coordinates_t lower;
+      px = bank & 1;
+      py = (bank >> 1) & 1;
+      pz = bank >> 2;
+      volume = make_volume(32'h0c00_0000 + 32'(random_below(16)) * 32'h0100_0000 + 32'(bank) * 32'h0010_0000,
+                           px == 1 ? 31 : 32, 32, pz == 1 ? 32 : 31);
+      send_config(volume);
+
+      first  = {voxel_at(int'(volume.last_x), 1'b0), voxel_at(split_at(1, py), 1'b1), voxel_at(int'(volume.last_z), 1'b0)};
+      beyond = {voxel_at(4000, 1'b0), voxel_at(split_at(2, py), 1'b1), voxel_at(int'(volume.last_z), 1'b0)};
+      lower  = {voxel_at(int'(volume.last_x), 1'b0), voxel_at(split_at(1, py), 1'b1), voxel_at(int'(volume.last_z) - 1, 1'b0)};
+      push_sample(first, 0);
+      push_sample(beyond, 0);
+      push_sample(lower, 0);
+      drain();
+
+      for (int entry = 0; entry < 4; entry++) begin
+        align_entry(beyond, entry, 0);
+        push_sample(first, 0);
+        repeat (3)
+          push_sample(beyond, 0);
+        drain();
+        push_sample(lower, 0);
+        drain();
+      end
+    end
+  endtask
+
+  // ------------------------------------------------------------------
   // Run: result back-pressure and stalls in a bank read
   // ------------------------------------------------------------------
 
@@ -633,6 +827,11 @@ module shire_tf_tb;
       tb_fail("all 80 requests were taken while res_ready was held low");
     res_hold = 1'b0;
     drain();
+
+    // A late or idle bank in every entry
+    late_bank_slots();
+    late_bank_stall();
+    idle_bank_slot();
   endtask
 
   // ------------------------------------------------------------------
@@ -1114,7 +1313,7 @@ module shire_tf_tb;
     case (test)
       "workload": cycle_limit = 40000;
       "edges":    cycle_limit = 50000;
-      "stalls":   cycle_limit = 100000;
+      "stalls":   cycle_limit = 400000;
       "misses":   cycle_limit = 150000;
       "config":   cycle_limit = 120000;
       "reset":    cycle_limit = 40000;
