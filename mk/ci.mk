@@ -13,6 +13,8 @@ CI_STEPS = model=model-test \
            lint=lint \
            unit=unit \
            bench=signoff-bench \
+           reset_x=reset-x \
+           reset_x_bad_input=reset-x-bad \
            place=place \
            place_checks=check-place \
            place_checks_bad_input=check-place-bad \
