@@ -79,3 +79,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_clocks_per_sample"
 max    = 6.0
+
+# Outline fixed at RTL freeze, 207.36 x 138.24 um at 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 28666
