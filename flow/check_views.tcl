@@ -34,6 +34,20 @@ proc first_value {text type} {
     return $value
 }
 
+# One pin's group in a Liberty text, up to the next pin or bus
+proc pin_text {text name} {
+    set quoted [string map {[ \\[ ] \\]} $name]
+    if {![regexp -indices "pin\\s*\\(\\s*\"?$quoted\"?\\s*\\)" $text found]} {
+        return ""
+    }
+    set start [lindex $found 1]
+    set end end
+    if {[regexp -indices -start $start {\n\s*(pin|bus)\s*\(} $text next]} {
+        set end [lindex $next 0]
+    }
+    return [string range $text $start $end]
+}
+
 # Ports that a view holds, against the RTL's: {name direction} pairs
 proc compare_ports {view found} {
     set missing {}
@@ -140,131 +154,179 @@ if {[info exists ::env(CHECK_VIEWS_LEF)]} {
 # Liberty models
 # --------------------------------------------------------------------
 
-set untimed [expr {[info exists ::env(CHECK_VIEWS_UNTIMED)] ? $::env(CHECK_VIEWS_UNTIMED) : {}}]
-set previous ""
+# The functional models come first, because each shift model is
+# compared with the functional one of its corner.
+set insertions {}
 
-foreach lib_file [expr {[info exists ::env(CHECK_VIEWS_LIBS)] ? $::env(CHECK_VIEWS_LIBS) : {}}] {
-    set view [file tail $lib_file]
-    if {![file readable $lib_file]} {
-        verdict 0 "$view is read" "no such file"
-        continue
-    }
-    set before [lmap library [get_libs -quiet *] {get_name $library}]
-    if {[catch {read_liberty $lib_file} message]} {
-        verdict 0 "$view is read" $message
-        continue
-    }
-    set library ""
-    foreach candidate [get_libs -quiet *] {
-        if {[get_name $candidate] ni $before} {
-            set library [get_name $candidate]
-        }
-    }
-    set cell [get_lib_cells -quiet $library/shire_tf]
-    verdict [expr {$cell ne ""}] "$view holds the cell shire_tf" "library '$library' has no such cell"
-    if {$cell eq ""} {
-        continue
-    }
+foreach {mode libs_name untimed_name} {
+    func  CHECK_VIEWS_LIBS       CHECK_VIEWS_UNTIMED
+    shift CHECK_VIEWS_SHIFT_LIBS CHECK_VIEWS_SHIFT_UNTIMED
+} {
+    set untimed [expr {[info exists ::env($untimed_name)] ? $::env($untimed_name) : {}}]
+    set previous ""
 
-    # Ports, bus members one by one
-    set found {}
-    set clocks {}
-    set supplies 0
-    set ports [$cell liberty_port_iterator]
-    while {[$ports has_next]} {
-        set port [$ports next]
-        if {[$port is_pwr_gnd]} {
-            incr supplies
+    foreach lib_file [expr {[info exists ::env($libs_name)] ? $::env($libs_name) : {}}] {
+        set view [file tail $lib_file]
+        if {![file readable $lib_file]} {
+            verdict 0 "$view is read" "no such file"
             continue
         }
-        set members [list $port]
-        if {[$port is_bus]} {
-            set members {}
-            set bits [$port member_iterator]
-            while {[$bits has_next]} {
-                lappend members [$bits next]
-            }
-            $bits finish
+        set before [get_libs -quiet *]
+        if {[catch {read_liberty $lib_file} message]} {
+            verdict 0 "$view is read" $message
+            continue
         }
-        foreach member $members {
-            dict set found [$member name] [get_property $member direction]
-            if {[get_property $member is_clock]} {
-                lappend clocks [$member name]
+
+        # A library that takes the name of one read before is kept apart by
+        # OpenSTA, but a chip session that loads both finds only the first.
+        set library ""
+        foreach candidate [get_libs -quiet *] {
+            if {$candidate ni $before} {
+                set library $candidate
             }
         }
-    }
-    $ports finish
-    compare_ports $view $found
-    verdict [expr {$clocks eq [list $clock]}] "$view marks $clock, and only it, as a clock" "clock pins: [some $clocks]"
-    verdict [expr {$supplies >= 2}] "$view has its supply pins" "$supplies supply pins"
+        if {$library eq ""} {
+            verdict 0 "$view holds the cell shire_tf" "no library was read"
+            continue
+        }
+        set library_name [get_name $library]
+        set namesakes [lsearch -all -exact [lmap other [get_libs -quiet *] {get_name $other}] $library_name]
+        verdict [expr {[llength $namesakes] == 1}] "$view has a library name of its own" \
+            "$library_name is also the name of a model read before"
+        set cell [$library find_liberty_cell shire_tf]
+        verdict [expr {$cell ni {"" NULL}}] "$view holds the cell shire_tf" "library '$library_name' has no such cell"
+        if {$cell in {"" NULL}} {
+            continue
+        }
 
-    # Arcs by role
-    set arcs {}
-    foreach arc_set [$cell timing_arc_sets] {
-        set role [$arc_set role]
-        if {[string match "*clock tree path" $role]} {
-            dict lappend arcs insertion $role
-            continue
-        }
-        if {[$arc_set from] eq "NULL" || [$arc_set to] eq "NULL"} {
-            continue
-        }
-        set from [[$arc_set from] name]
-        set to [[$arc_set to] name]
-        switch -- $role {
-            setup -
-            hold {
-                if {$from eq $clock} {
-                    dict lappend arcs $role $to
+        # Ports, bus members one by one
+        set found {}
+        set clocks {}
+        set supplies 0
+        set ports [$cell liberty_port_iterator]
+        while {[$ports has_next]} {
+            set port [$ports next]
+            if {[$port is_pwr_gnd]} {
+                incr supplies
+                continue
+            }
+            set members [list $port]
+            if {[$port is_bus]} {
+                set members {}
+                set bits [$port member_iterator]
+                while {[$bits has_next]} {
+                    lappend members [$bits next]
                 }
+                $bits finish
             }
-            "Reg Clk to Q" {
-                if {$from eq $clock} {
-                    dict lappend arcs output $to
+            foreach member $members {
+                dict set found [$member name] [get_property $member direction]
+                if {[get_property $member is_clock]} {
+                    lappend clocks [$member name]
                 }
             }
         }
-    }
-    foreach role {setup hold output insertion} {
-        if {![dict exists $arcs $role]} {
-            dict set arcs $role {}
-        }
-    }
-    set no_setup {}
-    set no_hold {}
-    set no_output {}
-    dict for {name direction} $expected {
-        if {$name eq $clock || $name in $untimed} {
-            continue
-        }
-        if {$direction eq "input"} {
-            if {$name ni [dict get $arcs setup]} { lappend no_setup $name }
-            if {$name ni [dict get $arcs hold]} { lappend no_hold $name }
-        } elseif {$name ni [dict get $arcs output]} {
-            lappend no_output $name
-        }
-    }
-    verdict [expr {![llength $no_setup]}] "$view has a setup arc to $clock at every input" "none at [some $no_setup]"
-    verdict [expr {![llength $no_hold]}] "$view has a hold arc to $clock at every input" "none at [some $no_hold]"
-    verdict [expr {![llength $no_output]}] "$view has an arc from $clock to every output" "none at [some $no_output]"
-    verdict [expr {[llength [dict get $arcs insertion]] == 2}] "$view gives the clock insertion delay" \
-        "[llength [dict get $arcs insertion]] clock tree path arcs"
+        $ports finish
+        compare_ports $view $found
+        verdict [expr {$clocks eq [list $clock]}] "$view marks $clock, and only it, as a clock" "clock pins: [some $clocks]"
+        verdict [expr {$supplies >= 2}] "$view has its supply pins" "$supplies supply pins"
 
-    # The first entry of the latest insertion and of the first output
-    # arc, to see that every corner is faster than the one before it
-    set handle [open $lib_file]
-    set text [read $handle]
-    close $handle
-    set insertion [first_value $text max_clock_tree_path]
-    set output [first_value $text rising_edge]
-    puts "      $view: latest insertion $insertion, first clock-to-output $output"
-    if {$previous ne ""} {
-        lassign $previous earlier earlier_insertion earlier_output
-        verdict [expr {$insertion ne "" && $output ne "" && $insertion < $earlier_insertion && $output < $earlier_output}] \
-            "$view is faster than $earlier" \
-            "insertion $insertion against $earlier_insertion, clock-to-output $output against $earlier_output"
+        # Arcs by role
+        set arcs {}
+        foreach arc_set [$cell timing_arc_sets] {
+            set role [$arc_set role]
+            if {[string match "*clock tree path" $role]} {
+                dict lappend arcs insertion $role
+                continue
+            }
+            if {[$arc_set from] eq "NULL" || [$arc_set to] eq "NULL"} {
+                continue
+            }
+            set from [[$arc_set from] name]
+            set to [[$arc_set to] name]
+            switch -- $role {
+                setup -
+                hold {
+                    if {$from eq $clock} {
+                        dict lappend arcs $role $to
+                    }
+                }
+                "Reg Clk to Q" {
+                    if {$from eq $clock} {
+                        dict lappend arcs output $to
+                    }
+                }
+            }
+        }
+        foreach role {setup hold output insertion} {
+            if {![dict exists $arcs $role]} {
+                dict set arcs $role {}
+            }
+        }
+        set no_setup {}
+        set no_hold {}
+        set no_output {}
+        dict for {name direction} $expected {
+            if {$name eq $clock || $name in $untimed} {
+                continue
+            }
+            if {$direction eq "input"} {
+                if {$name ni [dict get $arcs setup]} { lappend no_setup $name }
+                if {$name ni [dict get $arcs hold]} { lappend no_hold $name }
+            } elseif {$name ni [dict get $arcs output]} {
+                lappend no_output $name
+            }
+        }
+        verdict [expr {![llength $no_setup]}] "$view has a setup arc to $clock at every input" "none at [some $no_setup]"
+        verdict [expr {![llength $no_hold]}] "$view has a hold arc to $clock at every input" "none at [some $no_hold]"
+        verdict [expr {![llength $no_output]}] "$view has an arc from $clock to every output" "none at [some $no_output]"
+        verdict [expr {[llength [dict get $arcs insertion]] == 2}] "$view gives the clock insertion delay" \
+            "[llength [dict get $arcs insertion]] clock tree path arcs"
+
+        # The first entries of the insertion and of the first output arc,
+        # to see that every corner is faster than the one before it
+        set handle [open $lib_file]
+        set text [read $handle]
+        close $handle
+        set earliest [first_value $text min_clock_tree_path]
+        set insertion [first_value $text max_clock_tree_path]
+        set output [first_value $text rising_edge]
+        puts "      $view: latest insertion $insertion, first clock-to-output $output"
+        dict set insertions $view [list $earliest $insertion]
+
+        if {$previous ne ""} {
+            lassign $previous earlier earlier_insertion earlier_output
+            verdict [expr {$insertion ne "" && $output ne "" && $insertion < $earlier_insertion && $output < $earlier_output}] \
+                "$view is faster than $earlier" \
+                "insertion $insertion against $earlier_insertion, clock-to-output $output against $earlier_output"
+        }
+        set previous [list $view $insertion $output]
+
+        # The shift model must reach every register through the clock gates,
+        # as the functional model does. A clock stopped at the gates held
+        # open by scan_en would leave the insertion of the ungated registers.
+        if {$mode eq "shift"} {
+            set scan_enable [pin_text $text scan_en]
+            set scan_setup [first_value $scan_enable setup_rising]
+            set scan_hold [first_value $scan_enable hold_rising]
+            puts "      $view: scan_en setup [expr {$scan_setup eq "" ? "none" : $scan_setup}],\
+                hold [expr {$scan_hold eq "" ? "none" : $scan_hold}]"
+            set functional [string map {_shift_ _} $view]
+            if {![dict exists $insertions $functional]} {
+                verdict 0 "$view has the clock insertion of $functional" "$functional was not read"
+            } else {
+                lassign [dict get $insertions $functional] functional_earliest functional_latest
+                verdict [expr {$earliest ne "" && $insertion ne "" && $functional_earliest ne "" && $functional_latest ne ""
+                               && abs($earliest - $functional_earliest) <= 1 && abs($insertion - $functional_latest) <= 1}] \
+                    "$view has the clock insertion of $functional" \
+                    "earliest $earliest against $functional_earliest, latest $insertion against $functional_latest"
+            }
+        }
     }
-    set previous [list $view $insertion $output]
+
+    if {$mode eq "shift" && [info exists ::env(CHECK_VIEWS_SHIFT_UNCHECKED)] && [info exists ::env($libs_name)]} {
+        puts "note  shift models: $::env(CHECK_VIEWS_SHIFT_UNCHECKED)"
+    }
 }
 
 # --------------------------------------------------------------------

@@ -49,7 +49,7 @@ if {[info exists ::env(VIEWS_LIB_OUT)]} {
     if {[llength $corners] != 1} {
         error "views: a timing model needs exactly one corner, got $corners"
     }
-    write_timing_model -library_name shire_tf_$corners -cell_name shire_tf $::env(VIEWS_LIB_OUT)
+    write_timing_model -library_name $::env(VIEWS_LIBRARY) -cell_name shire_tf $::env(VIEWS_LIB_OUT)
 }
 
 # --------------------------------------------------------------------
