@@ -35,6 +35,7 @@
       "tb/tf_reference.sv",
       "tb/tf_scoreboard.sv",
       "tb/tf_l1_model.sv",
+      "tb/tf_sram_monitor.sv",
       "tb/shire_tf_tb.sv"
     ],
     "inc": [],

@@ -66,8 +66,8 @@ $VERILATE --cc --exe --build -j "$threads" --timing --timescale 1ns/1ps \
     -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
     --x-initial unique --x-assign unique --trace-saif --trace-underscore \
     --top-module shire_tf_tb --prefix Vbench --Mdir "$out/obj" -o bench \
-    "$out/models/cells.v" tb/models/fakeram_256x64.v "$out/in/netlist.v" \
-    tb/tf_reference.sv tb/tf_scoreboard.sv tb/tf_l1_model.sv tb/shire_tf_tb.sv \
+    tb/models/tf_probe.sv "$out/models/cells.v" tb/models/fakeram_256x64.v "$out/in/netlist.v" \
+    tb/tf_reference.sv tb/tf_scoreboard.sv tb/tf_l1_model.sv tb/tf_sram_monitor.sv tb/shire_tf_tb.sv \
     "$PWD/checks/power_harness.cpp" > "$out/build.log" 2>&1 \
     || { tail -n 20 "$out/build.log"; fail "the testbench did not build on the netlist"; }
 

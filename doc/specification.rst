@@ -403,9 +403,17 @@ by an outstanding miss or fill and by a valid result. The bank read path
 is enabled by a read in flight. Only the stall copies, the reset copies
 and the handshake registers run free (review findings R2 and R10).
 
-The test enable of every clock gate is ``scan_en``. The SRAM clock pins
-are fed from the register tree, ungated, with ``ce_in`` low whenever a
-bank neither reads nor writes.
+The test enable of every clock gate is ``scan_en``. While the block is
+idle, with reset released, no request offered, no sample or result in
+flight and no miss or fill outstanding, every enable is low and no
+gated clock pulses.
+
+The SRAM clock pins are fed from the register tree, ungated. An SRAM
+samples ``ce_in`` high only at an edge at which it reads the next word
+of its bank's schedule (section 3.3) or writes a fill beat (section 4.5),
+and low at every other edge. The bank address registers clear at the
+edge after one that samples ``rst_n`` low, so in reset ``ce_in`` is low
+from the second edge on.
 
 6 Modes and scan
 ================

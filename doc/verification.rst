@@ -19,19 +19,23 @@ sign-off builds it, and in the simulator in four states.
 
 The bench is made of the files below.
 
-=========================  =================  ==========================================
-File                       Unit               Function
-=========================  =================  ==========================================
-``tb/shire_tf_tb.sv``      ``shire_tf_tb``    clock, reset, request driver, result ready,
-                                              the runs, watchdog and verdict
-``tb/tf_reference.sv``     ``tf_reference``   filter arithmetic, footprint and brick set,
-                                              configuration packing, voxel memory
-``tb/tf_scoreboard.sv``    ``tf_scoreboard``  port monitor, expected results, protocol
-                                              and latency checks
-``tb/tf_l1_model.sv``      ``tf_l1_model``    L1 crossbar: takes misses, returns fill beats
-``tb/models/*.v``          (project models)   SRAM macro with whole-word writes, clock
-                                              gate cell
-=========================  =================  ==========================================
+==========================  ====================  ==========================================
+File                        Unit                  Function
+==========================  ====================  ==========================================
+``tb/shire_tf_tb.sv``       ``shire_tf_tb``       clock, reset, request driver, result ready,
+                                                  the runs, watchdog and verdict
+``tb/tf_reference.sv``      ``tf_reference``      filter arithmetic, footprint and brick set,
+                                                  configuration packing, voxel memory
+``tb/tf_scoreboard.sv``     ``tf_scoreboard``     port monitor, expected results, protocol
+                                                  and latency checks
+``tb/tf_l1_model.sv``       ``tf_l1_model``       L1 crossbar: takes misses, returns fill beats
+``tb/tf_sram_monitor.sv``   ``tf_sram_monitor``   SRAM accesses against the bank schedule
+                                                  and the fills
+``tb/models/*.v``           (project models)      SRAM macro with whole-word writes, clock
+                                                  gate cell
+``tb/models/tf_probe.sv``   ``tf_probe``          accesses and gate pulses that the models
+                                                  report to the bench
+==========================  ====================  ==========================================
 
 Every run starts with ``rst_n`` low for exactly 4 clocks, the minimum
 length. The bench changes its inputs at the falling edge and samples the
@@ -138,8 +142,44 @@ Every run applies every check below from the first edge that samples
        port, and when it runs past its clock budget, about three times
        the clocks that it takes to pass.
 
+   * - SRAM schedule
+     - Every SRAM edge with ``ce_in`` high is either a fill write or a
+       read of the next word of its bank's schedule (specification,
+       sections 3.2 and 3.3): the words of each sample in list order,
+       the held word taken first and without a read, at the slot that
+       the fills put the brick in. Every word of a sample is read
+       before its result leaves, and no bank reads during a fill.
+   * - Fill writes
+     - A write comes only during a fill, and each fill writes words 0
+       to 15 of one slot exactly once in every bank.
+   * - SRAM reset
+     - No SRAM samples ``ce_in`` high at the second edge after an edge
+       that samples ``rst_n`` low, nor with ``ce_in``, ``we_in`` or
+       ``addr_in`` unknown after reset has acted.
+   * - Idle clocks
+     - In the workload run, no clock gate passes a pulse in the 2,000
+       idle clocks after the last result (specification, section 5).
+
 A transfer at an edge that samples ``rst_n`` low is discarded by the
 bench, as the interface specification (section 5) states.
+
+The SRAM and clock gate models report their accesses and pulses to the
+bench through the package ``tf_probe``, so the bench reaches into no
+instance of the design. The SRAM model finds its bank from its instance
+path, which names the channel alike in the RTL and in the netlists.
+Sign-off builds the bench with its own clock gate model, which reports
+nothing, so the idle clock check runs only in the project's own builds
+(``make bench``, ``make bench-verilator`` and the gate-level workload
+run of the power check) and otherwise prints that it did not run.
+
+The ports do not show when a list starts with its held word, because
+that start takes no read. The sequencer may have started such a list
+just before a fill cleared the held word, or just after. A configuration
+packet also clears the held word at a clock that the ports do not show.
+The monitor therefore keeps, for each bank, every reading of the
+schedule that agrees with the accesses so far, and an access is a fault
+only when it agrees with none. No run needed more than three readings
+of one bank at a time.
 
 4 Runs
 ======
@@ -252,6 +292,8 @@ Target                      Runs
 ``make reset-x``            the four-state reset run, every flop unknown at start
 ``make reset-x-bad``        the same run on a copy of the RTL without the reset
                             of ``req_ready``, which must fail
+``make bench-faults``       one run on each of four copies of the RTL with a
+                            seeded fault (section 7.2), each of which must fail
 ==========================  =====================================================
 
 ``make reset-x-bad`` copies the RTL to ``build/tb/reset_x_bad/``, removes

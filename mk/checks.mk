@@ -28,7 +28,7 @@ CHECK_CELL_LIBS = $(foreach vt,LVT RVT SLVT, \
     $(CHECK_LIBS)/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz)
 CHECK_CELL_LEFS = $(foreach vt,L R SL,$(CHECK_LEFS)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                   $(CHECK_LEFS)/fakeram_256x64.lef
-CHECK_MODELS    = $(CHECK_BUILD)/models/cells.v tb/models/fakeram_256x64.v
+CHECK_MODELS    = tb/models/tf_probe.sv $(CHECK_BUILD)/models/cells.v tb/models/fakeram_256x64.v
 
 .PHONY: own-checks own-gating own-power own-scan own-utilization-start own-utilization-final
 .PHONY: own-checks-bad own-gating-bad own-power-bad own-scan-bad own-utilization-bad

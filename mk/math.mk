@@ -4,7 +4,7 @@
 # ====================================================================
 
 UNIT_MATH_DIR  := $(BUILD)/rtl_math
-UNIT_MATH_GATE := $(CURDIR)/rtl/tf_clock_gate.v $(CURDIR)/tb/models/tf_cells.v
+UNIT_MATH_GATE := $(CURDIR)/rtl/tf_clock_gate.v $(CURDIR)/tb/models/tf_probe.sv $(CURDIR)/tb/models/tf_cells.v
 
 # A suffix sets ENGINES for the modules that take it
 UNIT_MATH_RUNS := tf_weights tf_engine tf_select.2 tf_select.4 tf_tree.2 tf_tree.4 tf_result

@@ -4,7 +4,7 @@
 # ====================================================================
 
 RTL_LIST      ?= rtl/files.f
-RTL_MODELS    := tb/models/fakeram_256x64.v tb/models/tf_cells.v
+RTL_MODELS    := tb/models/tf_probe.sv tb/models/fakeram_256x64.v tb/models/tf_cells.v
 UNIT_RTL_DIR  := $(BUILD)/rtl_mem
 UNIT_RTL_RUNS := tf_bank tf_brick_tags tf_issue
 

@@ -4,8 +4,8 @@
 # ====================================================================
 
 TB_TOP      = shire_tf_tb
-TB_FILES    = tb/tf_reference.sv tb/tf_scoreboard.sv tb/tf_l1_model.sv tb/shire_tf_tb.sv
-TB_MODELS   = tb/models/fakeram_256x64.v tb/models/tf_cells.v
+TB_FILES    = tb/tf_reference.sv tb/tf_scoreboard.sv tb/tf_l1_model.sv tb/tf_sram_monitor.sv tb/shire_tf_tb.sv
+TB_MODELS   = tb/models/tf_probe.sv tb/models/fakeram_256x64.v tb/models/tf_cells.v
 TB_RTL_LIST = rtl/files.f
 TB_RTL      = $(shell sed -e 's://.*::' -e 's:\#.*::' -e '/^[+-]/d' $(TB_RTL_LIST) 2>/dev/null)
 TB_SOURCES  = $(TB_MODELS) -f $(TB_RTL_LIST) $(TB_FILES)
@@ -21,7 +21,7 @@ TB_RUNS = python3 -c 'import json; print("\n".join(json.load(open("design.json")
 # A run passes when it exits cleanly and its last line is BENCH PASS.
 TB_VERDICT = tail -n 40 $$log | grep -v -e '^FIGURE ' -e '^- ' -e '^\s*$$' | tail -n 1 | grep -qx 'BENCH PASS'
 
-.PHONY: sim bench bench-verilator reset-x reset-x-bad
+.PHONY: sim bench bench-verilator reset-x reset-x-bad bench-faults
 
 # ------------------------------------------------------------------
 # Simulator, four states
@@ -78,6 +78,45 @@ reset-x-bad:
 	if grep -q -e '$(RESET_BAD_LINE)' $$log && grep -q '^BENCH FAIL' $$log && ! $(TB_VERDICT); then \
 		echo "reset-x-bad: the four-state reset check failed as it must"; \
 	else echo "reset-x-bad: the check did not catch req_ready without reset, see $$log"; exit 1; fi
+
+# ------------------------------------------------------------------
+# Seeded faults
+# ------------------------------------------------------------------
+
+# Each fault is seeded in a copy of the RTL under the build folder, and
+# its run must end in BENCH FAIL with the line given. The faults are the
+# sign-off draw's control survivors that change the SRAM pins or a unit
+# clock gate and nothing at the ports.
+FAULT_BUILD = $(TB_BUILD)/faults
+
+# name @ file @ sed expression @ run @ expected line
+TB_FAULTS = \
+    'reset_enable_2@tf_bank.v@s/address_enable <= 1.b0;/address_enable <= (BANK == 2);/@+test=workload@bank 2 has ce_in high in reset' \
+    'reset_enable_1@tf_bank.v@s/address_enable <= 1.b0;/address_enable <= (BANK == 1);/@+test=reset +seed=5@bank 1 has ce_in high in reset' \
+    'enable_stuck_7@tf_bank.v@s/address_enable <= fill_here | issue_read;/address_enable <= (BANK == 7) | fill_here | issue_read;/@+test=golden@bank 7 \(reads address [0-9a-f]* with no word scheduled\|has ce_in, we_in or addr_in unknown\)' \
+    'lookup_gate_open@tf_brick_tags.v@s/wire lookup_enable = rst | recent_valid | /wire lookup_enable = 1\x27b1 | /@+test=workload@clock pulses passed [0-9]* gates in 2000 idle clocks, the first at .*lookup_gate'
+
+fault_field = $$(echo "$$fault" | cut -d@ -f$(1))
+
+bench-faults:
+	@failed=0; \
+	for fault in $(TB_FAULTS); do \
+	    fault_name=$(call fault_field,1); fault_file=$(call fault_field,2); fault_edit=$(call fault_field,3); \
+	    fault_run=$(call fault_field,4); fault_line=$(call fault_field,5); \
+	    dir=$(FAULT_BUILD)/$$fault_name; \
+	    rm -rf $$dir; mkdir -p $$dir/rtl; \
+	    cp $(TB_RTL) $$dir/rtl/; \
+	    sed -i "$$fault_edit" $$dir/rtl/$$fault_file; \
+	    if cmp -s rtl/$$fault_file $$dir/rtl/$$fault_file; then \
+	        echo "FAIL  $$fault_name: the edit did not change rtl/$$fault_file"; failed=1; continue; fi; \
+	    log=$$dir/run.log; \
+	    $(SIM) --top $(TB_TOP) --timescale 1ns/1ps --threads $(TB_THREADS) $(TB_MODELS) \
+	        $(addprefix $$dir/,$(TB_RTL)) $(TB_FILES) $$fault_run +period_ns=$(PERIOD_NS) > $$log 2>&1; \
+	    if grep -q -e "$$fault_line" $$log && grep -q '^BENCH FAIL' $$log; then \
+	        echo "caught  $$fault_name ($$fault_run): $$(grep -m 1 -o -e "$$fault_line" $$log)"; \
+	    else echo "FAIL  $$fault_name was not caught by $$fault_run, see $$log"; failed=1; fi; \
+	done; \
+	test $$failed -eq 0 && echo "bench-faults: every seeded fault was caught" || { echo "bench-faults: failed"; exit 1; }
 
 # ------------------------------------------------------------------
 # Verilator, built as sign-off builds the bench

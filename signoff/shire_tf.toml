@@ -30,7 +30,7 @@ sdc  = ["constraints/shift.sdc"]
 # The project's model writes a word whole, where the kit's ORs it in.
 [[macro]]
 name  = "fakeram_256x64"
-model = ["tb/models/fakeram_256x64.v"]
+model = ["tb/models/tf_probe.sv", "tb/models/fakeram_256x64.v"]
 
 # ------------------------------------------------------------------
 # Structure

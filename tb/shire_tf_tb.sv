@@ -140,6 +140,35 @@ module shire_tf_tb;
   );
 
   // ------------------------------------------------------------------
+  // SRAM schedule monitor
+  // ------------------------------------------------------------------
+
+  int sram_errors;
+  int sram_reads;
+  int sram_writes;
+  int sram_readings;
+
+  tf_sram_monitor sram_monitor (
+    .clk        (tex_clk),
+    .rst_n      (rst_n),
+    .req_valid  (req_valid),
+    .req_ready  (req_ready),
+    .req_config (req_config),
+    .req_x      (req_x),
+    .req_y      (req_y),
+    .req_z      (req_z),
+    .res_valid  (res_valid),
+    .res_ready  (res_ready),
+    .miss_valid (miss_valid),
+    .miss_ready (miss_ready),
+    .miss_addr  (miss_addr),
+    .errors     (sram_errors),
+    .reads      (sram_reads),
+    .writes     (sram_writes),
+    .readings   (sram_readings)
+  );
+
+  // ------------------------------------------------------------------
   // Random numbers
   // ------------------------------------------------------------------
 
@@ -176,9 +205,13 @@ module shire_tf_tb;
 
   task automatic finish_run();
     int total;
-    total = tb_errors + board_errors;
+    if (tf_probe::sram_models != 8)
+      tb_fail($sformatf("%0d SRAM models report their accesses, expected 8", tf_probe::sram_models));
+    total = tb_errors + board_errors + sram_errors;
     $display("%0s: %0d samples, %0d results, %0d misses, %0d latency checks (worst %0d clocks)",
              test, accepted, returned, miss_count, checked_latency, worst_latency);
+    $display("%0s: %0d SRAM reads and %0d writes checked against the bank schedule and the fills (at most %0d readings of a bank at once)",
+             test, sram_reads, sram_writes, sram_readings);
     if (total == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -336,7 +369,7 @@ module shire_tf_tb;
                           outstanding, requests.size()));
     if (cycle > cycle_limit)
       abort_run($sformatf("watchdog: %0d clocks", cycle));
-    if (tb_errors + board_errors >= 20)
+    if (tb_errors + board_errors + sram_errors >= 20)
       abort_run("stopped after 20 errors");
 
     reset_was_low = reset_low;
@@ -1202,8 +1235,27 @@ module shire_tf_tb;
     $display("FIGURE load_start_ns %0.3f", load_start);
     $display("FIGURE load_end_ns %0.3f", load_end);
     $display("FIGURE idle_start_ns %0.3f", $realtime);
-    idle(2000);
+    idle_clock_check(2000);
     $display("FIGURE idle_end_ns %0.3f", $realtime);
+  endtask
+
+  // Every clock gate stays closed while the block is idle. The cell
+  // models count the pulses that pass; sign-off builds its own models,
+  // which do not count, and the check then only reports that it did not
+  // run.
+  task automatic idle_clock_check(int clocks);
+    tf_probe::quiet_pulses = 0;
+    tf_probe::quiet_gate   = "";
+    tf_probe::quiet        = 1'b1;
+    idle(clocks);
+    tf_probe::quiet        = 1'b0;
+    if (tf_probe::gate_models == 0)
+      $display("note: the clock gate models count no pulses, so the idle clock check did not run");
+    else if (tf_probe::quiet_pulses != 0)
+      tb_fail($sformatf("%0d clock pulses passed %0d gates in %0d idle clocks, the first at %0s",
+                        tf_probe::quiet_pulses, tf_probe::gate_models, clocks, tf_probe::quiet_gate));
+    else
+      $display("%0d clock gates passed no pulse in %0d idle clocks", tf_probe::gate_models, clocks);
   endtask
 
   // ------------------------------------------------------------------

@@ -13,6 +13,16 @@ module fakeram_256x64 (
 );
 
     reg [63:0] mem [0:255];
+    integer    bank;
+
+    // Every access is reported to the testbench's schedule monitor
+    initial begin
+        bank = tf_probe::bank_of($sformatf("%m"));
+        tf_probe::sram_models++;
+    end
+
+    always @(posedge clk)
+        tf_probe::sram_edge(bank, ce_in, we_in, addr_in);
 
     // Write replaces the word; the kit's model ORs it into the old one.
     // rd_out is unknown in every cycle after one without ce_in, as in the
