@@ -5,6 +5,7 @@
 
 SIGNOFF_CONFIG ?= signoff/shire_tf.toml
 SIGNOFF_JOBS   ?= 4
+SIGNOFF_ARGS   ?=
 
 .PHONY: ci signoff-bench signoff-early
 
@@ -15,6 +16,7 @@ CI_STEPS = model=model-test \
            bench=signoff-bench \
            reset_x=reset-x \
            reset_x_bad_input=reset-x-bad \
+           bench_faults_bad_input=bench-faults \
            place=place \
            place_checks=check-place \
            place_checks_bad_input=check-place-bad \
@@ -25,6 +27,7 @@ CI_STEPS = model=model-test \
            own_checks_bad_input=own-checks-bad \
            sram_power_bad_input=sram-power-bad \
            views_bad_input=check-views-bad \
+           power_reports_bad_input=power-reports-bad \
            equivalence=lec \
            early=signoff-early
 
@@ -54,7 +57,7 @@ signoff-early: $(BUILD)/shire_tf/place.def
 
 signoff: final
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_full || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff_full || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory sram-power || status=1; \
 	exit $$status

@@ -28,7 +28,7 @@ VIEWS_FILES = $(addprefix $(VIEWS_BUILD)/shire_tf,.odb .def .gds .v .lef _func.s
 
 .PHONY: views check-views check-views-bad
 
-views: check-views
+views: check-views power-reports
 
 # ====================================================================
 # Layout
