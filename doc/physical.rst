@@ -354,8 +354,8 @@ that the tree builder does not give them a macro tree of their own. The
 four SRAMs of each channel then share a ``BUFx12`` in the middle of the
 channel, fed from the nearest pin of the trunk (the port net or the
 nets of the first two buffers), and each SRAM has a ``BUFx8`` beside its
-clock pin, which loads 25 fF. The SRAMs then see the clock about 180 ps
-ahead of their own registers at the slow corner. This gives their inputs the 50 ps of hold
+clock pin, which loads 25 fF. The SRAMs then see the clock about 100 ps
+ahead of the mean register arrival at the slow corner. This gives their inputs the 50 ps of hold
 that the macro asks for, while the macro's 218 ps from clock to output
 covers hold at the read-return registers.
 
@@ -369,7 +369,7 @@ uncertainty. The unit gates see the clock about 190 ps early, so their
 enables lose that much of the period. Each stage report lists their
 slack apart.
 
-The figures of the tree on the final layout are given below, at the
+The figures of the tree on the final layout of run r05 are given below, at the
 slow corner unless stated.
 
 .. list-table::
@@ -386,7 +386,7 @@ slow corner unless stated.
    * - Register latency, fast corner
      - 154 to 179 ps, mean 165 ps
    * - SRAM clock latency, slow corner
-     - about 111 ps
+     - 181 to 187 ps (about 110 ps at the fast corner)
    * - Worst port register from the mean
      - 17 ps (slow), 10 ps (fast)
    * - Worst unit gate enable slack
