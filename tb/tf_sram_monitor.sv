@@ -89,6 +89,7 @@ module tf_sram_monitor
   bit [15:0] fill_written [8];
 
   longint  cycle         = 0;
+  bit      started       = 1'b0;
   bit      armed         = 1'b0;
   bit [2:0] reset_history = '0;
   bit      trace         = 1'b0;
@@ -525,12 +526,15 @@ module tf_sram_monitor
   initial
     clear();
 
+  // Nothing is judged before the first reset, because the block starts
+  // in an unknown state.
   always @(posedge clk) begin
     bit reset_low;
     reset_low = rst_n !== 1'b1;
     if (reset_low) begin
       clear();
-    end else begin
+      started = 1'b1;
+    end else if (started) begin
       if (res_valid === 1'b1 && res_ready === 1'b1)
         take_result();
       if (req_valid === 1'b1 && req_ready === 1'b1)
