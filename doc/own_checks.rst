@@ -186,10 +186,10 @@ is reported without a limit.
 =============================
 
 The four-state reset simulation is the testbench's own run
-(``make reset-x``, specification section 11). It starts with every flop
-unknown and fails if a control output stays unknown after the minimum
-reset. No bad-input demonstration of that run exists under ``tests/``
-or in ``mk/sim.mk``, so its refusal has not been seen.
+(``make reset-x``). It starts with every flop unknown and fails if a
+control output stays unknown after the minimum reset. ``make
+reset-x-bad`` shows it failing on a copy of the RTL whose ``req_ready``
+misses its reset (test plan, section 5).
 
 8 Refusals
 ==========
@@ -219,38 +219,26 @@ lines, so it tests the judgement and not the simulation behind it.
 9 Results
 =========
 
-The last results are those of ``make own-checks`` on the final layout
-that the flow had written last (57,259 instances, extracted SPEF), given
-below. The figures move a little with every layout run.
+The results of ``make own-checks`` on the final layout of run r07
+(54,914 placed cells, extracted SPEF) are given below. They equal those
+of run r05.
 
 =====================  ===========================================================  =========
 Check                  Measured                                                     Verdict
 =====================  ===========================================================  =========
-Gated flops            12,633 of 12,651 flops (99.9%) behind 2,022 gates            PASS
-Idle power             0.553 of 21.424 mW standard-cell power (2.6%), estimate      PASS
+Gated flops            12,633 of 12,651 flops (99.9%)                               PASS
+Idle power             0.513 of 21.262 mW standard-cell power (2.4%), estimate      PASS
 Scan shift             16 chains of 790 and 791 flops, 12,651 flops, each exact     PASS
 Starting utilization   53.08% at the floorplan, 53.05% planned                      PASS
-Final utilization      57.31% (96.18% with taps, fill and decaps)                   reported
+Final utilization      56.63%                                                       reported
 =====================  ===========================================================  =========
 
 The 18 ungated flops are the stall and reset copies of ``tf_stall`` and
 the handshake registers ``req_ready``, ``res_valid``, ``miss_valid`` and
-``fill_ready``, which run free by design.
-
-The power of the two windows at TT is given below in mW.
-
-==============  ========  ========
-Group           Load      Idle
-==============  ========  ========
-Sequential      6.707     0.059
-Combinational   5.150     0.056
-Clock           9.567     0.438
-SRAMs           22.691    22.551
-==============  ========  ========
-
-The idle clock power is the trunk of the tree from the port to the unit
-gates, with the ungated flops and the SRAM clock pins. An earlier final
-netlist (55,477 instances) was also built by Verilator 5.046 in place of
-``$(VERILATE)``, and gave the same power to the last digit shown (0.528
-of 21.273 mW). On the placed layout, with the clock ideal and parasitics
-estimated, the check gave 0.118 of 15.442 mW (0.8%).
+``fill_ready``, which run free by design. The power of each group and
+unit in both windows is given by the power reports of the hand-off
+views (integration notes, section 9). The idle clock power is the trunk
+of the tree from the port to the unit gates, with the ungated flops and
+the SRAM clock pins. In the gate-level workload run of the power check,
+none of the 2,022 clock gates of the final netlist passed a pulse in
+the idle window.

@@ -309,9 +309,11 @@ and its last line is ``BENCH PASS``.
 =========
 
 Every run passes on the RTL in Verilator and in the simulator, and
-``make reset-x`` and ``make reset-x-bad`` pass. Sign-off's ``lock``,
-``design``, ``bench``, ``coverage`` and ``mutants`` checks pass. The figures of those runs, at the default of 4 engines,
-are given below.
+``make reset-x``, ``make reset-x-bad`` and ``make bench-faults`` pass.
+In the whole sign-off of run r08, the ``design``, ``bench``,
+``gatesim``, ``coverage`` and ``mutants`` checks pass, ``gatesim`` on the
+synthesized and on the final netlist. The figures of those runs, at the
+default of 4 engines, are given below.
 
 =============================  ========  =========  ==========================
 Figure                         Measured  Limit      Note
@@ -351,18 +353,19 @@ slots of every sample in flight are more recent than any unpinned slot.
 Sign-off's coverage check passes, with every line and 97.6% of the
 branches reached. The branches left are the saturation of the UNORM16
 rounding, which no filter value reaches, and the stalled arms of a few
-stage enables. Sign-off's mutant check passes, with 30 of 30 mutants
-caught over all modules and 15 of 20 in control logic, as section 7
-gives. Gate-level runs have not been judged yet. The ``protocol`` run is built from the
-seeded faults of the protocol models, since their counterexample traces
-were not available to the bench.
+stage enables. Sign-off's mutant check passes in run r08, with 30 of 30 mutants
+caught over all modules and 18 of 20 in control logic, as section 7
+gives. The ``protocol`` run is built from the seeded faults of the
+protocol models, since their counterexample traces were not available
+to the bench.
 
 7 Mutants
 =========
 
 Sign-off's mutant check draws 30 mutants over all modules, of which 26
 must be caught, and 20 in control logic, of which 14 must be caught.
-With the runs of section 4 it catches 30 of 30 and 15 of 20.
+With the runs of section 4 it catches 30 of 30 and 18 of 20 in run
+r08.
 
 7.1 Late and idle banks
 -----------------------
@@ -447,31 +450,40 @@ text of each expression.
      - Caught by ``stalls`` (idle bank)
    * - 99, 111
      - Banks 2 and 1, ``address_enable`` set by reset
-     - Not observable. The SRAM is read while reset is asserted, and the
-       word lands in the held word, which reset marks invalid.
+     - Caught by every run (SRAM reset). The SRAM samples ``ce_in`` high
+       from the second edge of reset on.
    * - 107
      - Bank 7, ``address_enable`` stuck at 1
-     - Not observable. The SRAM is read in every clock, and each read
-       loads the held word again with the SRAM word at the address
-       register. That is the held word's own address or a fill address,
-       and a fill clears the held word, so any held word that is used
-       still has its value.
+     - Caught by every run (SRAM schedule). The SRAM is read in clocks
+       in which its bank has no word scheduled.
    * - 103
      - Lookup clock gate enable stuck at 1
-     - Not observable. Every register behind the gate has its own load
-       condition or loads the value that it already holds in a clock in
-       which the gate would be off, so only power changes.
+     - Caught by ``workload`` in the project's own builds (idle clocks),
+       where the lookup gate passes a pulse in every idle clock.
+       Sign-off builds the bench with its own clock gate model, which
+       counts no pulses, so this mutant still survives in sign-off's
+       own count.
    * - 113
      - Bank 6, held-word clear taken during a stall instead of when a
        configuration packet leaves the lookup
-     - No value changes. A held word stays valid only while its SRAM word
-       is unchanged, because every fill clears it, and a packet
-       invalidates every brick, so a fill comes before any sample of the
-       new volume is read. The clear at the packet is therefore
-       redundant. Only the order in which a lagging bank takes its words
-       can change, and with it the clock at which a result leaves. The
-       bench does not model result timing beyond the latency check.
+     - Equivalent at the ports and at every register that the
+       specification names. A held word stays valid only while its
+       SRAM word is unchanged, because every fill clears it, and a
+       packet invalidates every brick, so a fill comes before any
+       sample of the new volume is read. The clear at the packet is
+       therefore redundant. Only the order in which a lagging bank
+       takes its words can change, and the SRAM schedule check allows
+       either order there, since the ports do not show the clock of
+       that clear (section 3).
 
-Sign-off neither proved nor set aside any of the five, and they stay
-within the 6 survivors that the control bar allows.
+``make bench-faults`` seeds 99, 111, 107 and 103 in copies of the RTL
+under ``build/tb/faults/`` and passes only when each run ends in
+``BENCH FAIL`` with the line of its check. Bank numbers of the seeded
+copies follow the draw: the reset fault in banks 2 and 1, the stuck
+enable in bank 7.
+
+In run r08, sign-off's draw catches 99, 107 and 111 through the SRAM
+checks. It sets aside four control mutants (91, 96, 97 and 110) by its
+rule for a RAM's idle pins, unused reads and word order, and leaves 103
+and 113 as survivors, within the 6 that the control bar allows.
 
