@@ -100,6 +100,26 @@ area after the stage, without the SRAMs.
      - 12 (reserve only)
      - 0
      - 9,779
+   * - r07
+     - e42c93d
+     - whole sign-off with the new testbench checks, failed gatesim
+     - 54,914
+     - +30.3
+     - 0
+     - +5.5
+     - 12 (reserve only)
+     - 0
+     - 9,779
+   * - r08
+     - 4e4192c
+     - whole sign-off, recorded
+     - 54,914
+     - +30.3
+     - 0
+     - +5.5
+     - 12 (reserve only)
+     - 0
+     - 9,779
 
 From r03 on, WNS and hold are the sign-off figures on the extracted
 layout, with the propagated tree. Overflow counts the tracks over the
