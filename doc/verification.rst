@@ -202,8 +202,9 @@ each covers are those of the design review.
      - The sustained workload of the specification (section 8), with the
        request stream of the reference model (section 6.1) regenerated
        in the bench, the fixed L1 and ``res_ready`` always high.
-       Prints ``clocks_per_sample``, then holds 2,000 idle clocks. The
-       load and idle windows are printed in ns for the power runs.
+       Prints ``clocks_per_sample``, then holds 2,000 idle clocks, in
+       which no clock gate may pass a pulse. The load and idle windows
+       are printed in ns for the power runs.
      - R7
      - pass
    * - ``edges`` (1)
@@ -321,7 +322,7 @@ Figure                         Measured  Limit      Note
 Workload clocks per sample     5.135     6.0        model estimate 5.142
 Worst checked latency          24        26         model 23, 24 with a held word
 Workload misses                16        (none)     the cold misses only
-Processor time of all runs     2.4 s     40 s       Verilator, sign-off build
+Processor time of all runs     4.0 s     40 s       Verilator, sign-off build, r08
 =============================  ========  =========  ==========================
 
 The bench was also tried against faults seeded by hand in a copy of the
