@@ -120,6 +120,16 @@ area after the stage, without the SRAMs.
      - 12 (reserve only)
      - 0
      - 9,779
+   * - r09
+     - f6071f3
+     - release 1.0: whole sign-off with the release bars, views
+     - 54,914
+     - +30.3
+     - 0
+     - +5.5
+     - 12 (reserve only)
+     - 0
+     - 9,779
 
 From r03 on, WNS and hold are the sign-off figures on the extracted
 layout, with the propagated tree. Overflow counts the tracks over the
