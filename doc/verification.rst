@@ -31,10 +31,12 @@ File                        Unit                  Function
 ``tb/tf_l1_model.sv``       ``tf_l1_model``       L1 crossbar: takes misses, returns fill beats
 ``tb/tf_sram_monitor.sv``   ``tf_sram_monitor``   SRAM accesses against the bank schedule
                                                   and the fills
+``tb/tf_gate_watch.sv``     ``tf_gate_watch``     pulse watcher bound into the clock gate
+                                                  cells
 ``tb/models/*.v``           (project models)      SRAM macro with whole-word writes, clock
                                                   gate cell
-``tb/models/tf_probe.sv``   ``tf_probe``          accesses and gate pulses that the models
-                                                  report to the bench
+``tb/models/tf_probe.sv``   ``tf_probe``          SRAM accesses and gate pulses reported to
+                                                  the bench
 ==========================  ====================  ==========================================
 
 Every run starts with ``rst_n`` low for exactly 4 clocks, the minimum
@@ -159,18 +161,35 @@ Every run applies every check below from the first edge that samples
    * - Idle clocks
      - In the workload run, no clock gate passes a pulse in the 2,000
        idle clocks after the last result (specification, section 5).
+       The run fails when no gate is watched.
 
 A transfer at an edge that samples ``rst_n`` low is discarded by the
 bench, as the interface specification (section 5) states.
 
-The SRAM and clock gate models report their accesses and pulses to the
-bench through the package ``tf_probe``, so the bench reaches into no
-instance of the design. The SRAM model finds its bank from its instance
-path, which names the channel alike in the RTL and in the netlists.
-Sign-off builds the bench with its own clock gate model, which reports
-nothing, so the idle clock check runs only in the project's own builds
-(``make bench``, ``make bench-verilator`` and the gate-level workload
-run of the power check) and otherwise prints that it did not run.
+The SRAM model reports its accesses to the bench through the package
+``tf_probe``. It finds its bank from its instance path, which names the
+channel alike in the RTL and in the netlists.
+
+The clock gates are observed by ``tf_gate_watch``, which the bench binds
+into the cells ``ICGx2_ASAP7_75t_L`` (the cell of ``tf_clock_gate``)
+and ``ICGx1_ASAP7_75t_L`` (the cell that synthesis infers). The watcher
+is bound to the cells and not to ``tf_clock_gate`` because a flat
+netlist has no wrapper, and because sign-off replaces the project's
+cell models with its own. A cell that a build does not hold binds
+nothing. Each watcher counts itself in ``tf_probe`` at time 0 and, while
+the bench marks the block idle, counts the rising edges of ``GCLK`` and
+keeps the name of the first cell that passed one. The RTL holds 29
+gates, and the netlist of the power check 2,022.
+
+These two ``bind`` statements reach inside the design, which sign-off's
+bench rules forbid (its design check fails them as ``bench/inside``),
+and sign-off's gate-level runs inline every cell into the netlist
+module, which leaves nothing to bind. The watcher is therefore built
+only by the project's own runs (``make bench``, ``make bench-verilator``,
+``make bench-faults`` and the gate-level workload run of the power
+check), which pass ``+watch_gates`` and fail when no gate is watched.
+Sign-off's builds hold no watcher, and there the check prints that it
+did not run.
 
 The ports do not show when a list starts with its held word, because
 that start takes no read. The sequencer may have started such a list
@@ -459,11 +478,10 @@ text of each expression.
        in which its bank has no word scheduled.
    * - 103
      - Lookup clock gate enable stuck at 1
-     - Caught by ``workload`` in the project's own builds (idle clocks),
-       where the lookup gate passes a pulse in every idle clock.
-       Sign-off builds the bench with its own clock gate model, which
-       counts no pulses, so this mutant still survives in sign-off's
-       own count.
+     - Caught by ``workload`` (idle clocks) in the project's builds,
+       where the lookup gate passes a pulse in every one of the 2,000
+       idle clocks. It survives in sign-off's own count, because
+       sign-off's builds may not hold the gate watcher.
    * - 113
      - Bank 6, held-word clear taken during a stall instead of when a
        configuration packet leaves the lookup
@@ -488,3 +506,19 @@ checks. It sets aside four control mutants (91, 96, 97 and 110) by its
 rule for a RAM's idle pins, unused reads and word order, and leaves 103
 and 113 as survivors, within the 6 that the control bar allows.
 
+With the gate watcher listed among the bench files, a check of the
+working tree (sign-off's mutant check alone, not a recorded run) caught
+103 through the idle clock check of the ``workload`` run, with 19 of 20
+control mutants (95%) and 113 the one survivor. The same configuration
+failed sign-off's design check on the ``bind`` statements, so the
+watcher stays out of the bench files that sign-off reads, and the
+recorded figures remain those of run r08 below.
+
+=====================  ==================  ============================
+Draw                   Run r08             Watcher in the bench files
+=====================  ==================  ============================
+All modules            30 of 30 (100%)     30 of 30 (100%)
+Control logic          18 of 20 (90%)      19 of 20 (95%)
+Survivors              103, 113            113
+Design check           passes              fails (``bench/inside``)
+=====================  ==================  ============================

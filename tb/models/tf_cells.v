@@ -21,13 +21,6 @@ module ICGx2_ASAP7_75t_L (
 
     assign GCLK = CLK & enable_latch;
 
-    // Pulses are counted while the testbench marks the block idle
-    initial
-        tf_probe::gate_models++;
-
-    always @(posedge GCLK)
-        tf_probe::gate_pulse($sformatf("%m"));
-
 endmodule
 /* verilator lint_on LATCH */
 /* verilator lint_on DECLFILENAME */

@@ -43,10 +43,10 @@ package tf_probe;
   // Clock gate pulses while the testbench marks the block idle
   // ------------------------------------------------------------------
 
-  int    gate_models = 0;
-  bit    quiet       = 1'b0;
-  int    quiet_pulses = 0;
-  string quiet_gate  = "";
+  int    gate_watchers = 0;
+  bit    quiet         = 1'b0;
+  int    quiet_pulses  = 0;
+  string quiet_gate    = "";
 
   function automatic void gate_pulse(string gate);
     if (!quiet)
