@@ -8,6 +8,7 @@ THREADS ?= 8
 
 include tools/tools.mk
 -include mk/*.mk
+include eco/eco.mk
 
 .PHONY: help
 help:
