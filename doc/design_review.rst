@@ -14,7 +14,8 @@ The plan was reviewed against the statement of work by working concrete
 cases through it. Each finding below states the failing case, its
 severity, the fix now in the specification, and the test or run that
 covers it. Rows R1 to R10 come from the first review of the plan; rows
-S1 and S2 from a second one.
+S1 and S2 from a second one. Rows E1 to E7 come from the review of the
+release 1.1 border-mode change (the change plan, before its RTL patch).
 
 .. list-table::
    :header-rows: 1
@@ -122,3 +123,63 @@ S1 and S2 from a second one.
        (specification, section 5).
      - testbench run ``reset`` and four-state reset simulation (both
        pass)
+   * - E1
+     - Border mode, ``dim_minus_one`` 63, a sample at x = 63.5: the plan
+       took the fractions from the z weight generator alone, so the x
+       and y outside tests saw no fraction and returned the filtered
+       value.
+     - high
+     - Each axis takes its fraction from the D pins of its own weight
+       generator's first-stage fraction registers (release 1.1 change,
+       section 4).
+     - patched testbench, per-axis cases one fraction step past the last
+       centre; equivalence of the ECO layout with the patched RTL
+   * - E2
+     - The ECO had no timing step, so the new flop-to-flop path and the
+       new scan links could miss hold at FF, and the rebuilt head record
+       loaded the request queue's 1 GHz paths.
+     - medium
+     - The ECO repairs the new paths alone, puts a hold buffer before
+       each new scan input and one buffer on every release 1.0 net that
+       several added gates read; the layout is signed off in both
+       modes at SS and FF.
+     - ECO sign-off (slack, corners) and the flow's final report
+   * - E3
+     - If the marker were forced downstream of the side table, or on a
+       tree stage that the z weight does not reach, an outside sample
+       kept its value.
+     - low
+     - The weight is cleared at the third weight stage, which feeds
+       every side table row, and the tree's z level clears its base
+       from the stage that reads the z weight, with no new flop.
+     - patched testbench, border runs
+   * - E4
+     - The plan gave no cell count.
+     - low
+     - Three flops and about 250 gates in the layout (section 4 of the
+       change).
+     - ECO sign-off, frozen check's cells added
+   * - E5
+     - The interface specification still said ``req_z[19:18]`` is
+       ignored.
+     - low
+     - Interface specification, section 2.2, and specification, section
+       2.1, give the edge mode.
+     - (documents)
+   * - E6
+     - The test list left out ``dim_minus_one`` 0, where an outside
+       test taken from the clamped footprint fails only at u = 0.0; nor
+       did it stall the result port with outside samples in the tree,
+       or queue a mode packet behind a sample that waits on a miss.
+     - low
+     - The cases were added to the test list (release 1.1 change,
+       section 5).
+     - patched testbench, border runs
+   * - E7
+     - The rebuilt head record must copy release 1.0's bypass select
+       exactly (a lone sample after the queue drains reads the capture
+       register), and each net's polarity must follow its pin.
+     - low
+     - The select and polarities are taken from register pins by name
+       and the ECO layout is proved equal to the patched RTL.
+     - equivalence of the ECO layout with the patched RTL (passes)

@@ -99,3 +99,41 @@ $(ECO_FINAL) $(ECO_BUILD)/scan_chains.txt &: $(SUMS)/eco_layout.sum
 	for kind in odb def v sdc spef gds; do \
 	    cp $(ECO_ORFS_RESULTS)/6_final.$$kind $(ECO_BUILD)/final/shire_tf.$$kind || exit 1; \
 	done
+
+# ====================================================================
+# Own checks, sign-off and views of the ECO layout
+# ====================================================================
+
+# The project's checks and views run on the ECO layout through their
+# own variables. The starting utilization is that of release 1.0's
+# floorplan, which the ECO keeps.
+ECO_CHECK_VARS = CHECK_LAYOUTS=$(ECO_BUILD) CHECK_BUILD=$(ECO_BUILD)/checks \
+                 CHECK_FLOORPLAN=$(FLOW_BUILD)/floorplan.odb CHECK_HIERARCHY=$(ECO_BUILD)/synth/hierarchy.tsv
+ECO_VIEW_VARS  = $(ECO_CHECK_VARS) VIEWS_BUILD=$(ECO_BUILD)/views VIEWS_WORK=$(ECO_BUILD)/views_scratch \
+                 VIEWS_FINAL=$(ECO_BUILD)/final POWER_FINAL=$(ECO_BUILD)/final POWER_VIEWS=$(ECO_BUILD)/views \
+                 POWER_WORK=$(ECO_BUILD)/power_reports_work ECO_INNER=1
+
+ECO_SIGNOFF_CONFIG = signoff/shire_tf_eco.toml
+
+.PHONY: eco-own-checks eco-sram-power eco-signoff eco-views
+
+eco-own-checks: $(ECO_BUILD)/final/shire_tf.def
+	@$(MAKE) --no-print-directory own-checks $(ECO_CHECK_VARS)
+
+eco-sram-power:
+	python3 checks/sram_power.py $(BUILD)/signoff_eco_full/power/instances.tsv
+
+eco-signoff: eco
+	@status=0; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff_eco_full || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	$(MAKE) --no-print-directory eco-sram-power || status=1; \
+	exit $$status
+
+eco-views: eco
+	@$(MAKE) --no-print-directory views $(ECO_VIEW_VARS)
+
+# make views writes release 1.0's views and then the ECO's.
+ifndef ECO_INNER
+views: eco-views
+endif

@@ -206,7 +206,7 @@ foreach port $start_ports {
     set source [dict get $ports $port]
     set index [llength $new_cells]
     set buffer [odb::dbInst_create $block $buffer_master "eco_border_input$index"]
-    set buffered [new_net "eco_border_input$index"]
+    set buffered [new_net "eco_border_input${index}_y"]
     attach [$buffer findITerm A] $source
     [$buffer findITerm Y] connect $buffered
     touch $source
@@ -382,7 +382,7 @@ foreach flop $new_flops {
     set scan_net [[$next findITerm SI] getNet]
     detach [$next findITerm SI]
     set hold [odb::dbInst_create $block $hold_master "eco_border_hold[llength $new_cells]"]
-    set delayed [new_net "eco_border_hold[llength $new_cells]"]
+    set delayed [new_net "eco_border_hold[llength $new_cells]_y"]
     lassign [centre $flop] hold_x hold_y
     $hold setLocation [expr {int($hold_x)}] [expr {int($hold_y)}]
     $hold setPlacementStatus PLACED
@@ -411,7 +411,7 @@ foreach flop $new_flops {
 set chain_file [open $::env(ECO_CHAINS_OUT) w]
 puts $chain_file "# chain scan_in flops_in_shift_order scan_out"
 foreach fields $chains {
-    puts $chain_file $fields
+    puts $chain_file [join $fields " "]
 }
 close $chain_file
 

@@ -52,7 +52,8 @@ signoff-early: $(BUILD)/shire_tf/place.def
 
 # Every level from the checkout to GDS, the sign-off command, then the
 # project's own checks, which run even when the command fails so that
-# every miss is seen in one pass.
+# every miss is seen in one pass. Release 1.0 comes first, then the
+# release 1.1 ECO on its final database (eco/eco.mk).
 .PHONY: signoff sram-power sram-power-bad
 
 signoff: final
@@ -60,6 +61,7 @@ signoff: final
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff_full || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory sram-power || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
 sram-power:
