@@ -162,13 +162,20 @@ packed as follows.
      - ``req_y[19:12]``
    * - base address bits 31:26
      - ``req_z[17:12]``
+   * - edge mode (release 1.1): 0 clamp to edge, 1 border
+     - ``req_z[18]``
 
-``req_z[19:18]`` and ``req_tag`` are ignored. The base is the byte
+``req_z[19]`` and ``req_tag`` are ignored, and release 1.0 ignores
+``req_z[18]`` too. In border mode a sample beyond the last voxel centre
+on any axis (integer part above ``dim_minus_one``, or equal to it with a
+fraction other than zero) returns 0 with its own tag; it is otherwise
+handled as in clamp mode, with the same misses, fills, order and
+latency. The mode follows the same ordering as the volume. The base is the byte
 address of brick (0, 0, 0) and is 1 KiB aligned. A configuration packet
 gives no result. Samples accepted after it are filtered in the new
 volume, and samples accepted before it in the old one. It invalidates
 every resident brick. After reset the volume is 1x1x1 voxels at base 0,
-and no brick is resident.
+the edge mode is clamp to edge, and no brick is resident.
 
 3 Miss and fill
 ===============

@@ -58,6 +58,16 @@ is ``(v2, v3)``, each written as (inner, outer). A pair either holds two
 neighbouring voxels of opposite parity, or one voxel twice (the pair is
 degenerate at a face of the volume).
 
+Release 1.1 adds a border mode, set by configuration packets (interface
+specification, section 2.2). In border mode a sample that lies beyond
+the last voxel centre on any axis (``u > dim_minus_one * 256``, that is
+``i > dim_minus_one``, or ``i = dim_minus_one`` with ``F`` other than
+zero) returns 0. Its footprint is still clamped as above, so its lookup,
+misses and fills are those of clamp mode. Every other sample, and every
+sample in clamp mode, gets the value of sections 2.2 to 2.4. Release
+1.0 has clamp to edge only. The change and its layout are described in
+the Shire-TF release 1.1 change document.
+
 2.2 Weights and offsets
 -----------------------
 
@@ -333,8 +343,8 @@ reset sets slot 15 most recent and slot 0 least. The victim's tag is
 invalidated when the miss is sent and written valid, with the new brick,
 when the 32nd beat has been written. The lookup is then repeated.
 
-A configuration packet loads the clamp stage's dimensions as it enters
-the lookup register, and the base, brick counts and a clear of every
+A configuration packet loads the clamp stage's dimensions and, in
+release 1.1, the edge mode as it enters the lookup register, and the base, brick counts and a clear of every
 tag and held-word valid bit as it leaves the lookup. It gives no result
 and takes no buffer entry. Samples behind it see only the new volume,
 and samples ahead keep reading their pinned slots (review finding R4).

@@ -522,3 +522,146 @@ Control logic          18 of 20 (90%)      19 of 20 (95%)
 Survivors              103, 113            113
 Design check           passes              fails (``bench/inside``)
 =====================  ==================  ============================
+
+8 Border mode
+=============
+
+The patched testbench and reference model of release 1.1 carry the edge
+mode with the volume. The reference's volume holds ``req_z[18]`` of its
+configuration packet, the scoreboard and the SRAM monitor take it with
+the dimensions, and reset gives clamp to edge. In border mode a sample
+whose integer part exceeds ``dim_minus_one`` on some axis, or equals it
+with a fraction other than 0, is expected to return 0 with its own tag.
+Every other sample keeps the value of section 2 of the specification.
+The Python model does the same (``arithmetic.filter`` with its mode,
+``memory.pack_config`` and ``memory.unpack_mode``), and so does its
+pipeline model, which also gives the same edges and misses for a stream
+in either mode. The golden vectors add two border volumes (12x7x4096
+and 1x9x5, 100 vectors), which the ``golden`` run reads from the tree
+that holds the bench.
+
+The border cases are placed in the existing runs, so the bench keeps
+its twelve runs and the ``workload`` run stays in clamp mode. Each case
+is listed below with the runs that hold it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Case
+     - Runs
+   * - Each axis at its last centre exactly (``F = 0``), one fraction
+       step past it, the next voxel, integer part 4095, inside, and one
+       step short of the last centre, as the product over the axes (216
+       samples) in each of the six volumes of the clamp part
+     - ``edges``
+   * - Single-voxel axes (``dim_minus_one`` 0), where ``0.01`` is
+       already outside
+     - ``edges`` (1x1x1, 1x9x5), ``golden``
+   * - ``dim_minus_one`` 4095 on one axis (4096x1x9) and on all three
+       (4096 cubed, addresses wrap), where only ``4095.00`` is inside
+     - ``edges``, ``golden`` (12x7x4096)
+   * - Latency of an outside sample on resident bricks
+     - ``edges``
+   * - 36 packets in traffic whose modes run 0, 1, 1, 0, 0, 1, ... over
+       three volumes (two of them equal), each with a sample outside
+       the previous volume right ahead of it and one outside its own
+       volume in the clock right behind, ``res_ready`` at 80%
+     - ``config`` (4, 14)
+   * - Outside samples whose clamped footprints miss, with the same 30
+       samples run in clamp and then border mode: equal miss addresses,
+       miss clocks and latencies. Then 300 random positions around a
+       border volume with the random L1 and stray beats
+     - ``misses`` (3, 13)
+   * - Reset back to clamp to edge: twelve of the 24 resets in traffic
+       come in border mode, and the requests taken after them read the
+       reset volume, as does a sample after a reset with nothing in
+       flight
+     - ``reset`` (5, 15)
+   * - Border vectors of the Python model, against the bench's
+       reference and the block
+     - ``golden``
+
+The reset volume reads voxel 0 of the brick at address 0, where the hash
+memory holds 0, the border value. The ``reset`` run therefore loads a
+test volume at ``0xFFFFFC00`` whose second brick lies at address 0.
+
+The border checks are the result check of section 3, named by its case,
+and a comparison of traffic in the ``misses`` run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Check
+     - Rule and message
+   * - Border value
+     - An outside sample in border mode returns 0 with its tag.
+       ``outside sample in border mode returned V, expected 0000``
+   * - Inside value
+     - A sample in border mode that is not outside keeps its value.
+       ``inside sample in border mode returned 0000, expected V``
+   * - Clamp value
+     - A sample in clamp mode, also after reset, returns the filter
+       value. ``sample in clamp mode returned 0000 as in border mode``
+   * - Border traffic
+     - The border pass of the ``misses`` run gives the misses, miss
+       clocks and result latencies of the clamp pass.
+       ``border pass miss N is A at clock C, clamp pass ...``,
+       ``border pass result N took C clocks, clamp pass ...``
+       and ``border pass gave M misses and R results ...``
+
+Each run prints the count of its border results and of those outside
+the volume. On release 1.0's RTL the patched bench fails ``edges``,
+``misses``, ``config``, ``reset`` and ``golden`` with the border value
+check, and passes ``workload``, ``stalls`` and ``protocol``.
+
+``make eco-bench`` runs every run of the ECO's ``design.json`` on the
+patched RTL in the simulator, and ``make eco-bench-verilator`` builds
+them as sign-off does. ``make eco-bench-faults`` first runs each of its
+runs on the patched RTL, where it must pass, and then seeds the faults
+below in copies of the patched RTL under ``build/eco/tb/faults/``. Each
+must end in ``BENCH FAIL`` with the line of its check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Seeded fault
+     - Run
+     - Caught by
+   * - Mode register never loaded
+     - ``edges``
+     - border value
+   * - Mode loaded from ``req_z[17]`` (base bit 31)
+     - ``edges``
+     - clamp value
+   * - Mode register not cleared by reset
+     - ``reset`` (5)
+     - clamp value
+   * - Mode seen two clocks late at the outside test
+     - ``config`` (4)
+     - border value
+   * - Outside test with ``>=`` in place of ``>``
+     - ``edges``
+     - inside value
+   * - No outside test on the z axis
+     - ``golden``
+     - border value
+   * - Tree ignores the marker ``g1z = 0``
+     - ``config`` (4)
+     - border value
+   * - Outside samples taken into the lookup a clock late
+     - ``misses`` (3)
+     - border traffic
+
+A mode seen one clock late is not caught, and cannot be told apart at
+the ports: the lookup takes the sample behind a packet only after the
+packet has left it, so the mode register is loaded at least one clock
+before any sample reads it. The same holds for the clamp dimensions.
+
+The ECO configuration's ``bench``, ``coverage`` and ``mutants`` checks
+run sign-off's draw on the patched RTL with this bench (``make
+eco-signoff-bench``, in CI). Sign-off's builds hold no clock gate
+watcher there either, so mutant 103 survives in that draw as in release
+1.0.

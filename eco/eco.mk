@@ -137,3 +137,19 @@ eco-views: eco
 ifndef ECO_INNER
 views: eco-views
 endif
+
+# ====================================================================
+# Continuous integration
+# ====================================================================
+
+.PHONY: eco-signoff-bench eco-model-test
+
+# The ECO configuration's checks that need only the patched sources
+eco-signoff-bench: eco-src
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+	    --out $(BUILD)/signoff_eco_bench
+
+eco-model-test: eco-src
+	cd $(ECO_SRC) && python3 -m pytest -q -p no:cacheprovider model
+
+include eco/bench.mk

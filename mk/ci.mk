@@ -29,7 +29,10 @@ CI_STEPS = model=model-test \
            views_bad_input=check-views-bad \
            power_reports_bad_input=power-reports-bad \
            equivalence=lec \
-           early=signoff-early
+           early=signoff-early \
+           eco_model=eco-model-test \
+           eco_bench=eco-signoff-bench \
+           eco_bench_faults=eco-bench-faults
 
 ci:
 	bash scripts/ci_steps.sh $(CI_STEPS)
