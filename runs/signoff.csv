@@ -19,3 +19,23 @@ shire_tf,setup_slack_ns,0.030321
 shire_tf,synth_cells,47180
 shire_tf,timed_endpoints,55946
 shire_tf,wire_length_um,457711
+shire_tf_eco,bench_clocks_per_sample,5.135
+shire_tf_eco,bench_idle_end_ns,12832
+shire_tf_eco,bench_idle_start_ns,10832
+shire_tf_eco,bench_latency_clocks,24
+shire_tf_eco,bench_load_end_ns,10832
+shire_tf_eco,bench_load_start_ns,24
+shire_tf_eco,bench_workload_misses,16
+shire_tf_eco,bench_workload_samples,2104
+shire_tf_eco,cell_area_um2,9806.41
+shire_tf_eco,core_area_um2,27191.1
+shire_tf_eco,die_area_um2,28665.4
+shire_tf_eco,excepted_endpoints,0
+shire_tf_eco,exceptions,2
+shire_tf_eco,hold_slack_ns,0.005523
+shire_tf_eco,period_ns,1
+shire_tf_eco,power_mw,43.728
+shire_tf_eco,setup_slack_ns,0.027853
+shire_tf_eco,synth_cells,47339
+shire_tf_eco,timed_endpoints,55958
+shire_tf_eco,wire_length_um,460333
