@@ -8,3 +8,7 @@
 // The clock gate model is the kit cell's latch, named after the cell.
 lint_off -rule LATCH -file "*tb/models/tf_cells.v"
 lint_off -rule DECLFILENAME -file "*tb/models/tf_cells.v"
+
+// The gate watchers that count themselves in the probe package are
+// bound by the testbench, which lint does not read.
+lint_off -rule UNUSEDSIGNAL -file "*tb/models/tf_probe.sv" -match "*gate_watchers*"
