@@ -242,3 +242,20 @@ of the tree from the port to the unit gates, with the ungated flops and
 the SRAM clock pins. In the gate-level workload run of the power check,
 none of the 2,022 clock gates of the final netlist passed a pulse in
 the idle window.
+
+The same checks run on the release 1.1 ECO layout with ``make
+eco-own-checks``, which points them at ``build/eco``: the ECO's final
+netlist, DEF, SPEF and scan chain table, the patched RTL's hierarchy,
+and release 1.0's floorplan, which the ECO keeps. The power check there
+runs release 1.0's testbench, whose workload is in clamp mode. In run
+r10 they gave the figures below.
+
+=====================  ===========================================================  =========
+Check                  Result, run r10 (ECO layout)                                 Verdict
+=====================  ===========================================================  =========
+Gated flops            12,636 of 12,654 flops (99.9%)                               PASS
+Idle power             0.513 of 21.274 mW standard-cell power (2.4%), estimate      PASS
+Scan shift             16 chains of 790 to 793 flops, 12,654 flops, each exact      PASS
+Starting utilization   53.08% at the floorplan, 53.05% planned                      PASS
+Final utilization      56.73%                                                       reported
+=====================  ===========================================================  =========

@@ -130,6 +130,27 @@ area after the stage, without the SRAMs.
      - 12 (reserve only)
      - 0
      - 9,779
+   * - r10
+     - 29e12c8
+     - border-mode ECO on r09's layout: whole ECO sign-off, recorded
+     - 55,169
+     - +27.9
+     - 0
+     - +5.5
+     - not read (incremental)
+     - 0
+     - 9,806
+   * - r11
+     - c58fa2b
+     - releases 1.0 and 1.1: both whole sign-offs with the release bars,
+       views
+     - 55,169
+     - +27.9
+     - 0
+     - +5.5
+     - not read (incremental)
+     - 0
+     - 9,806
 
 From r03 on, WNS and hold are the sign-off figures on the extracted
 layout, with the propagated tree. Overflow counts the tracks over the
