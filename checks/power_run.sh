@@ -67,7 +67,7 @@ $VERILATE --cc --exe --build -j "$threads" --timing --timescale 1ns/1ps \
     --x-initial unique --x-assign unique --trace-saif --trace-underscore \
     --top-module shire_tf_tb --prefix Vbench --Mdir "$out/obj" -o bench \
     tb/models/tf_probe.sv "$out/models/cells.v" tb/models/fakeram_256x64.v "$out/in/netlist.v" \
-    tb/tf_reference.sv tb/tf_scoreboard.sv tb/tf_l1_model.sv tb/tf_sram_monitor.sv tb/tf_gate_watch.sv tb/shire_tf_tb.sv \
+    tb/tf_reference.sv tb/tf_scoreboard.sv tb/tf_l1_model.sv tb/tf_sram_monitor.sv tb/shire_tf_tb.sv \
     "$PWD/checks/power_harness.cpp" > "$out/build.log" 2>&1 \
     || { tail -n 20 "$out/build.log"; fail "the testbench did not build on the netlist"; }
 
@@ -75,7 +75,7 @@ $VERILATE --cc --exe --build -j "$threads" --timing --timescale 1ns/1ps \
 # Workload run and its windows
 # --------------------------------------------------------------------
 
-"$out/obj/bench" +test=workload +period_ns=1 +watch_gates > "$out/workload.log" 2>&1 \
+"$out/obj/bench" +test=workload +period_ns=1 > "$out/workload.log" 2>&1 \
     || fail "the workload run failed on the netlist, see $out/workload.log"
 grep -qx 'BENCH PASS' "$out/workload.log" || fail "the workload run did not pass, see $out/workload.log"
 
@@ -96,7 +96,7 @@ pids=()
 for cut in "$load_start" "$load_end" "$idle_start" "$idle_end"; do
     [ -e "$out/cut_$cut.saif" ] && continue
     touch "$out/cut_$cut.saif"
-    "$out/obj/bench" +test=workload +period_ns=1 +watch_gates +saif_file="$out/cut_$cut.saif" \
+    "$out/obj/bench" +test=workload +period_ns=1 +saif_file="$out/cut_$cut.saif" \
         +saif_until_ns="$cut" > "$out/cut_$cut.log" 2>&1 &
     pids+=($!)
     if [ ${#pids[@]} -ge "$threads" ]; then

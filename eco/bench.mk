@@ -25,7 +25,7 @@ eco-bench: eco-src
 		name=$$(echo "$$args" | tr -d '+' | tr ' =' ',_'); \
 		log=$(ECO_TB_BUILD)/sim/$$name.log; \
 		$(SIM) --top $(TB_TOP) --timescale 1ns/1ps --threads $(TB_THREADS) $(ECO_TB_SOURCES) \
-			$$args +period_ns=$(PERIOD_NS) $(TB_WATCH) > $$log 2>&1; status=$$?; \
+			$$args +period_ns=$(PERIOD_NS) > $$log 2>&1; status=$$?; \
 		if test $$status -eq 0 && $(TB_VERDICT); then echo "pass  $$args"; \
 		else echo "FAIL  $$args  ($$log)"; failed=1; fi; \
 	done; exit $$failed; }
@@ -45,7 +45,7 @@ eco-bench-verilator: eco-src
 	while read -r args; do \
 		name=$$(echo "$$args" | tr -d '+' | tr ' =' ',_'); \
 		log=$(ECO_TB_BUILD)/verilator/$$name.log; \
-		$(ECO_TB_BUILD)/verilator/bench +verilator+seed+1 $$args +period_ns=$(PERIOD_NS) $(TB_WATCH) > $$log 2>&1; status=$$?; \
+		$(ECO_TB_BUILD)/verilator/bench +verilator+seed+1 $$args +period_ns=$(PERIOD_NS) > $$log 2>&1; status=$$?; \
 		cpu=$$(sed -n 's/^- Verilator: cpu \([0-9.]*\) s.*/\1/p' $$log); \
 		if test $$status -eq 0 && $(TB_VERDICT); then echo "pass  $$args  ($$cpu s)"; \
 		else echo "FAIL  $$args  ($$log)"; failed=1; fi; \
@@ -79,7 +79,7 @@ eco-bench-faults: eco-src
 	for fault in $(ECO_FAULTS); do echo "$(call eco_fault_field,4)"; done | sort -u | while read -r args; do \
 	    name=$$(echo "$$args" | tr -d '+' | tr ' =' ',_'); log=$(ECO_FAULT_BUILD)/clean_$$name.log; \
 	    $(SIM) --top $(TB_TOP) --timescale 1ns/1ps --threads $(TB_THREADS) $(ECO_TB_SOURCES) \
-	        $$args +period_ns=$(PERIOD_NS) $(TB_WATCH) > $$log 2>&1; status=$$?; \
+	        $$args +period_ns=$(PERIOD_NS) > $$log 2>&1; status=$$?; \
 	    if test $$status -eq 0 && $(TB_VERDICT); then echo "pass    $$args on the patched RTL"; \
 	    else echo "FAIL  $$args fails on the patched RTL, see $$log"; exit 1; fi; \
 	done || failed=1; \
@@ -94,7 +94,7 @@ eco-bench-faults: eco-src
 	        echo "FAIL  $$fault_name: the edit did not change $(ECO_SRC)/rtl/$$fault_file"; failed=1; continue; fi; \
 	    log=$$dir/run.log; \
 	    $(SIM) --top $(TB_TOP) --timescale 1ns/1ps --threads $(TB_THREADS) $(ECO_TB_MODELS) \
-	        $(addprefix $$dir/rtl/,$(ECO_RTL_NAMES)) $(ECO_TB_FILES) $$fault_run +period_ns=$(PERIOD_NS) $(TB_WATCH) > $$log 2>&1; \
+	        $(addprefix $$dir/rtl/,$(ECO_RTL_NAMES)) $(ECO_TB_FILES) $$fault_run +period_ns=$(PERIOD_NS) > $$log 2>&1; \
 	    if grep -q -e "$$fault_line" $$log && grep -q '^BENCH FAIL' $$log; then \
 	        echo "caught  $$fault_name ($$fault_run): $$(grep -m 1 -o -e "$$fault_line" $$log)"; \
 	    else echo "FAIL  $$fault_name was not caught by $$fault_run, see $$log"; failed=1; fi; \

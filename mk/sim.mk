@@ -4,12 +4,8 @@
 # ====================================================================
 
 TB_TOP      = shire_tf_tb
-TB_FILES    = tb/tf_reference.sv tb/tf_scoreboard.sv tb/tf_l1_model.sv tb/tf_sram_monitor.sv tb/tf_gate_watch.sv tb/shire_tf_tb.sv
+TB_FILES    = tb/tf_reference.sv tb/tf_scoreboard.sv tb/tf_l1_model.sv tb/tf_sram_monitor.sv tb/shire_tf_tb.sv
 
-# The gate watchers bind into the clock gate cells, which sign-off's
-# bench rules forbid, so they are built here alone, and these runs
-# require at least one watched gate.
-TB_WATCH    = +watch_gates
 TB_MODELS   = tb/models/tf_probe.sv tb/models/fakeram_256x64.v tb/models/tf_cells.v
 TB_RTL_LIST = rtl/files.f
 TB_RTL      = $(shell sed -e 's://.*::' -e 's:\#.*::' -e '/^[+-]/d' $(TB_RTL_LIST) 2>/dev/null)
@@ -36,7 +32,7 @@ sim:
 	@mkdir -p $(TB_BUILD)/sim
 	@log=$(TB_BUILD)/sim/$(TEST).log; \
 	$(SIM) --top $(TB_TOP) --timescale 1ns/1ps --threads $(TB_THREADS) $(TB_SOURCES) \
-		+test=$(TEST) +seed=$(SEED) +period_ns=$(PERIOD_NS) $(TB_WATCH) > $$log 2>&1; status=$$?; \
+		+test=$(TEST) +seed=$(SEED) +period_ns=$(PERIOD_NS) > $$log 2>&1; status=$$?; \
 	tail -n 4 $$log; \
 	test $$status -eq 0 && $(TB_VERDICT) || { echo "sim: $(TEST) failed, see $$log"; exit 1; }
 
@@ -47,7 +43,7 @@ bench:
 		name=$$(echo "$$args" | tr -d '+' | tr ' =' ',_'); \
 		log=$(TB_BUILD)/sim/$$name.log; \
 		$(SIM) --top $(TB_TOP) --timescale 1ns/1ps --threads $(TB_THREADS) $(TB_SOURCES) \
-			$$args +period_ns=$(PERIOD_NS) $(TB_WATCH) > $$log 2>&1; status=$$?; \
+			$$args +period_ns=$(PERIOD_NS) > $$log 2>&1; status=$$?; \
 		if test $$status -eq 0 && $(TB_VERDICT); then echo "pass  $$args"; \
 		else echo "FAIL  $$args  ($$log)"; failed=1; fi; \
 	done; exit $$failed; }
@@ -58,7 +54,7 @@ reset-x:
 	@mkdir -p $(TB_BUILD)/sim
 	@log=$(TB_BUILD)/sim/reset_x.log; \
 	$(SIM) --top $(TB_TOP) --timescale 1ns/1ps --threads $(TB_THREADS) $(TB_SOURCES) \
-		+test=reset_x +period_ns=$(PERIOD_NS) $(TB_WATCH) > $$log 2>&1; status=$$?; \
+		+test=reset_x +period_ns=$(PERIOD_NS) > $$log 2>&1; status=$$?; \
 	tail -n 4 $$log; \
 	test $$status -eq 0 && $(TB_VERDICT) || { echo "reset-x: failed, see $$log"; exit 1; }
 
@@ -78,7 +74,7 @@ reset-x-bad:
 		echo "reset-x-bad: the reset term of req_ready was not found in rtl/tf_request.v"; exit 1; fi
 	@log=$(RESET_BAD)/reset_x.log; \
 	$(SIM) --top $(TB_TOP) --timescale 1ns/1ps --threads $(TB_THREADS) $(TB_MODELS) \
-		$(addprefix $(RESET_BAD)/,$(TB_RTL)) $(TB_FILES) +test=reset_x +period_ns=$(PERIOD_NS) $(TB_WATCH) > $$log 2>&1; \
+		$(addprefix $(RESET_BAD)/,$(TB_RTL)) $(TB_FILES) +test=reset_x +period_ns=$(PERIOD_NS) > $$log 2>&1; \
 	grep -m 1 -e '$(RESET_BAD_LINE)' $$log; \
 	if grep -q -e '$(RESET_BAD_LINE)' $$log && grep -q '^BENCH FAIL' $$log && ! $(TB_VERDICT); then \
 		echo "reset-x-bad: the four-state reset check failed as it must"; \
@@ -91,8 +87,8 @@ reset-x-bad:
 # Each fault is seeded in a copy of the RTL under the build folder, and
 # its run must end in BENCH FAIL with the line given. The faults are the
 # sign-off draw's control survivors that change the SRAM pins or a unit
-# clock gate and nothing at the ports. A build without the gate watchers
-# must fail the idle clock check too.
+# clock gate and nothing at the ports. A build whose clock gate models
+# do not report their pulses must fail the idle clock check too.
 FAULT_BUILD = $(TB_BUILD)/faults
 
 # name @ file @ sed expression @ run @ expected line
@@ -117,18 +113,20 @@ bench-faults:
 	        echo "FAIL  $$fault_name: the edit did not change rtl/$$fault_file"; failed=1; continue; fi; \
 	    log=$$dir/run.log; \
 	    $(SIM) --top $(TB_TOP) --timescale 1ns/1ps --threads $(TB_THREADS) $(TB_MODELS) \
-	        $(addprefix $$dir/,$(TB_RTL)) $(TB_FILES) $$fault_run +period_ns=$(PERIOD_NS) $(TB_WATCH) > $$log 2>&1; \
+	        $(addprefix $$dir/,$(TB_RTL)) $(TB_FILES) $$fault_run +period_ns=$(PERIOD_NS) > $$log 2>&1; \
 	    if grep -q -e "$$fault_line" $$log && grep -q '^BENCH FAIL' $$log; then \
 	        echo "caught  $$fault_name ($$fault_run): $$(grep -m 1 -o -e "$$fault_line" $$log)"; \
 	    else echo "FAIL  $$fault_name was not caught by $$fault_run, see $$log"; failed=1; fi; \
 	done; \
 	test $$failed -eq 0 && echo "bench-faults: every seeded fault was caught" || { echo "bench-faults: failed"; exit 1; }
-	@log=$(FAULT_BUILD)/no_watch/run.log; mkdir -p $(@D) $(FAULT_BUILD)/no_watch; \
-	$(SIM) --top $(TB_TOP) --timescale 1ns/1ps --threads $(TB_THREADS) $(TB_MODELS) -f $(TB_RTL_LIST) \
-	    $(filter-out tb/tf_gate_watch.sv,$(TB_FILES)) +test=workload +period_ns=$(PERIOD_NS) $(TB_WATCH) > $$log 2>&1; \
-	if grep -q 'no clock gate cell is watched' $$log && grep -q '^BENCH FAIL' $$log; then \
-	    echo "caught  no_watch (+test=workload): no clock gate cell is watched"; \
-	else echo "FAIL  a build without gate watchers passed the idle clock check, see $$log"; exit 1; fi
+	@dir=$(FAULT_BUILD)/no_report; log=$$dir/run.log; rm -rf $$dir; mkdir -p $$dir; \
+	sed -e '/initial tf_probe::/d' -e '/always @(posedge GCLK)/,/tf_probe::gate_pulse/d' tb/models/tf_cells.v > $$dir/tf_cells.v; \
+	if cmp -s tb/models/tf_cells.v $$dir/tf_cells.v; then echo "FAIL  no_report: the edit did not change tb/models/tf_cells.v"; exit 1; fi; \
+	$(SIM) --top $(TB_TOP) --timescale 1ns/1ps --threads $(TB_THREADS) $(filter-out tb/models/tf_cells.v,$(TB_MODELS)) $$dir/tf_cells.v \
+	    -f $(TB_RTL_LIST) $(TB_FILES) +test=workload +period_ns=$(PERIOD_NS) > $$log 2>&1; \
+	if grep -q 'no clock gate cell reports its pulses' $$log && grep -q '^BENCH FAIL' $$log; then \
+	    echo "caught  no_report (+test=workload): no clock gate cell reports its pulses"; \
+	else echo "FAIL  a build whose gate cells do not report passed the idle clock check, see $$log"; exit 1; fi
 
 # ------------------------------------------------------------------
 # Verilator, built as sign-off builds the bench
@@ -147,7 +145,7 @@ bench-verilator: $(TB_BUILD)/verilator/bench
 	while read -r args; do \
 		name=$$(echo "$$args" | tr -d '+' | tr ' =' ',_'); \
 		log=$(TB_BUILD)/verilator/$$name.log; \
-		$< +verilator+seed+1 $$args +period_ns=$(PERIOD_NS) $(TB_WATCH) > $$log 2>&1; status=$$?; \
+		$< +verilator+seed+1 $$args +period_ns=$(PERIOD_NS) > $$log 2>&1; status=$$?; \
 		cpu=$$(sed -n 's/^- Verilator: cpu \([0-9.]*\) s.*/\1/p' $$log); \
 		if test $$status -eq 0 && $(TB_VERDICT); then echo "pass  $$args  ($$cpu s)"; \
 		else echo "FAIL  $$args  ($$log)"; failed=1; fi; \

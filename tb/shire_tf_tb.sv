@@ -1239,20 +1239,18 @@ module shire_tf_tb;
     $display("FIGURE idle_end_ns %0.3f", $realtime);
   endtask
 
-  // Every clock gate stays closed while the block is idle. The watchers
-  // of tf_gate_watch count the pulses at the output of each gate cell.
-  // Sign-off's builds may not bind them, and only there the check is
-  // left out with a note.
+  // Every clock gate stays closed while the block is idle. The clock
+  // gate cell models count themselves and report the pulses at the
+  // output of each gate cell, in the RTL and in the netlists. A build
+  // whose gate cells do not report fails.
   task automatic idle_clock_check(int clocks);
     tf_probe::quiet_pulses = 0;
     tf_probe::quiet_gate   = "";
     tf_probe::quiet        = 1'b1;
     idle(clocks);
     tf_probe::quiet        = 1'b0;
-    if (tf_probe::gate_watchers == 0 && $test$plusargs("watch_gates"))
-      tb_fail("no clock gate cell is watched, so the idle clock check cannot run");
-    else if (tf_probe::gate_watchers == 0)
-      $display("note: this build watches no clock gate, so the idle clock check did not run");
+    if (tf_probe::gate_watchers == 0)
+      tb_fail("no clock gate cell reports its pulses, so the idle clock check cannot run");
     else if (tf_probe::quiet_pulses != 0)
       tb_fail($sformatf("%0d clock pulses passed %0d gates in %0d idle clocks, the first at %0s",
                         tf_probe::quiet_pulses, tf_probe::gate_watchers, clocks, tf_probe::quiet_gate));

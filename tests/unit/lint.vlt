@@ -9,6 +9,6 @@
 lint_off -rule LATCH -file "*tb/models/tf_cells.v"
 lint_off -rule DECLFILENAME -file "*tb/models/tf_cells.v"
 
-// The gate watchers that count themselves in the probe package are
-// bound by the testbench, which lint does not read.
+// The clock gate models count themselves in the probe package, and
+// only the testbench, which lint does not read, reads the count.
 lint_off -rule UNUSEDSIGNAL -file "*tb/models/tf_probe.sv" -match "*gate_watchers*"
