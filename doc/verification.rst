@@ -31,10 +31,9 @@ File                        Unit                  Function
 ``tb/tf_l1_model.sv``       ``tf_l1_model``       L1 crossbar: takes misses, returns fill beats
 ``tb/tf_sram_monitor.sv``   ``tf_sram_monitor``   SRAM accesses against the bank schedule
                                                   and the fills
-``tb/tf_gate_watch.sv``     ``tf_gate_watch``     pulse watcher bound into the clock gate
-                                                  cells
-``tb/models/*.v``           (project models)      SRAM macro with whole-word writes, clock
-                                                  gate cell
+``tb/models/*.v``           (project models)      SRAM macro with whole-word writes, the
+                                                  two clock gate cells, each reporting its
+                                                  accesses or pulses
 ``tb/models/tf_probe.sv``   ``tf_probe``          SRAM accesses and gate pulses reported to
                                                   the bench
 ==========================  ====================  ==========================================
@@ -161,7 +160,7 @@ Every run applies every check below from the first edge that samples
    * - Idle clocks
      - In the workload run, no clock gate passes a pulse in the 2,000
        idle clocks after the last result (specification, section 5).
-       The run fails when no gate is watched.
+       The run fails when no gate cell reports.
 
 A transfer at an edge that samples ``rst_n`` low is discarded by the
 bench, as the interface specification (section 5) states.
@@ -170,26 +169,34 @@ The SRAM model reports its accesses to the bench through the package
 ``tf_probe``. It finds its bank from its instance path, which names the
 channel alike in the RTL and in the netlists.
 
-The clock gates are observed by ``tf_gate_watch``, which the bench binds
-into the cells ``ICGx2_ASAP7_75t_L`` (the cell of ``tf_clock_gate``)
-and ``ICGx1_ASAP7_75t_L`` (the cell that synthesis infers). The watcher
-is bound to the cells and not to ``tf_clock_gate`` because a flat
-netlist has no wrapper, and because sign-off replaces the project's
-cell models with its own. A cell that a build does not hold binds
-nothing. Each watcher counts itself in ``tf_probe`` at time 0 and, while
-the bench marks the block idle, counts the rising edges of ``GCLK`` and
-keeps the name of the first cell that passed one. The RTL holds 29
-gates, and the netlist of the power check 2,022.
+The clock gates are observed by their cell models in
+``tb/models/tf_cells.v``: ``ICGx2_ASAP7_75t_L`` (the cell of
+``tf_clock_gate``) and ``ICGx1_ASAP7_75t_L`` (the cell that synthesis
+infers, and the only other gate cell in either netlist). Both have the
+kit's function: an enable latch open while ``CLK`` is low takes ``ENA``
+or ``SE``, and ``GCLK`` is ``CLK`` and the latch. This was read from the
+kit's Verilog model of the cells, not proved. Each gate counts itself in
+``tf_probe`` at time 0 and, while the bench marks the block idle, reports
+the rising edges of ``GCLK`` with its instance name. The RTL holds 29
+gates, and each netlist 2,022.
 
-These two ``bind`` statements reach inside the design, which sign-off's
-bench rules forbid (its design check fails them as ``bench/inside``),
-and sign-off's gate-level runs inline every cell into the netlist
-module, which leaves nothing to bind. The watcher is therefore built
-only by the project's own runs (``make bench``, ``make bench-verilator``,
-``make bench-faults`` and the gate-level workload run of the power
-check), which pass ``+watch_gates`` and fail when no gate is watched.
-Sign-off's builds hold no watcher, and there the check prints that it
-did not run.
+Every build takes these models: the project's runs, the gate-level
+workload run of the power check, and sign-off's builds, whose
+configurations name the file under ``[sim] models``, so that the two
+cells are simulated by the project's models in sign-off's ``bench``,
+``coverage``, ``mutants`` and ``gatesim`` builds too (sign-off notes
+this in its gate-level check). Sign-off's help gives that key for delay
+lines, oscillators and own cells; here it carries kit cells, whose
+function the models keep, so that the bench can see the gated clocks
+without reaching inside the design. Sign-off's own model of the two
+cells is therefore not exercised by its gate-level runs.
+
+The ``workload`` run fails when no gate reports, so a build that uses
+another model of the cells fails the idle clock check: sign-off's
+``bench`` check of a configuration without ``[sim] models`` failed its
+``workload`` run with ``no clock gate cell reports its pulses``, and
+``make bench-faults`` builds the bench with the reports stripped from
+the models (``no_report``), which must fail the same way.
 
 The ports do not show when a list starts with its held word, because
 that start takes no read. The sequencer may have started such a list
@@ -478,10 +485,9 @@ text of each expression.
        in which its bank has no word scheduled.
    * - 103
      - Lookup clock gate enable stuck at 1
-     - Caught by ``workload`` (idle clocks) in the project's builds,
-       where the lookup gate passes a pulse in every one of the 2,000
-       idle clocks. It survives in sign-off's own count, because
-       sign-off's builds may not hold the gate watcher.
+     - Caught by ``workload`` (idle clocks), where the lookup gate
+       passes a pulse in every one of the 2,000 idle clocks, in the
+       project's builds and in sign-off's draw (section 3, idle clocks).
    * - 113
      - Bank 6, held-word clear taken during a stall instead of when a
        configuration packet leaves the lookup
@@ -506,22 +512,26 @@ checks. It sets aside four control mutants (91, 96, 97 and 110) by its
 rule for a RAM's idle pins, unused reads and word order, and leaves 103
 and 113 as survivors, within the 6 that the control bar allows.
 
-With the gate watcher listed among the bench files, a check of the
-working tree (sign-off's mutant check alone, not a recorded run) caught
-103 through the idle clock check of the ``workload`` run, with 19 of 20
-control mutants (95%) and 113 the one survivor. The same configuration
-failed sign-off's design check on the ``bind`` statements, so the
-watcher stays out of the bench files that sign-off reads, and the
-recorded figures remain those of run r08 below.
+Since the clock gate models report in sign-off's builds too (section 3),
+sign-off's draw also catches 103, through the idle clock check of the
+``workload`` run. Sign-off's mutant check alone (``--only mutants``, not
+a whole run), run on commit 07fda35 for both configurations, gave the
+figures below; the whole runs of run r12 repeat them. The draw is the
+same in both configurations, and 113 is the one survivor.
 
 =====================  ==================  ============================
-Draw                   Run r08             Watcher in the bench files
+Draw                   Run r08             Commit 07fda35, release 1.0
+                                           and the ECO configuration
 =====================  ==================  ============================
 All modules            30 of 30 (100%)     30 of 30 (100%)
 Control logic          18 of 20 (90%)      19 of 20 (95%)
 Survivors              103, 113            113
-Design check           passes              fails (``bench/inside``)
 =====================  ==================  ============================
+
+Between the two, a watcher bound into the gate cells from the bench
+caught 103 as well, but sign-off's design check failed its ``bind``
+statements as ``bench/inside``, since a bench may not reach inside the
+design; it was replaced by the reporting models.
 
 8 Border mode
 =============
@@ -662,6 +672,6 @@ before any sample reads it. The same holds for the clamp dimensions.
 
 The ECO configuration's ``bench``, ``coverage`` and ``mutants`` checks
 run sign-off's draw on the patched RTL with this bench (``make
-eco-signoff-bench``, in CI). Sign-off's builds hold no clock gate
-watcher there either, so mutant 103 survives in that draw as in release
-1.0.
+eco-signoff-bench``, in CI). The ECO configuration names the patched
+copy of the clock gate models under ``[sim] models``, so its draw also
+catches 103 (section 7.2).
