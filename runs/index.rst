@@ -151,6 +151,17 @@ area after the stage, without the SRAMs.
      - not read (incremental)
      - 0
      - 9,806
+   * - r12
+     - f7009f8
+     - releases 1.0 and 1.1: both whole sign-offs with the release bars,
+       views; mutant 103 caught in sign-off's draw
+     - 55,169
+     - +27.9
+     - 0
+     - +5.5
+     - not read (incremental)
+     - 0
+     - 9,806
 
 From r03 on, WNS and hold are the sign-off figures on the extracted
 layout, with the propagated tree. Overflow counts the tracks over the
