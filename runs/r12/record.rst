@@ -84,7 +84,23 @@ and 23.064 mW idle (0.513 mW standard cells) at TT.
 CI of f7009f8, run in a clone with an empty home folder, passed 23 of
 23 steps in 25.8 minutes, at a lower priority beside this run.
 
-3 Not checked
+3 More DRC draws on the ECO layout
+==================================
+
+Sign-off's DRC deck runs on 59 of the die's 294 windows, drawn at
+random. On the ECO layout of this run, ``signoff run
+signoff/shire_tf_eco.toml --only drc --seed N`` was run for the seeds 2
+to 11, each with its own ``--out``; every draw passed (``PASS drc 3 of 3
+items passed``, 0 violations). Reading the window clips in each draw's
+folder with ``scripts/drc_windows.py``, which takes the windows as the
+tiles of a 21 x 14 grid over the die (9.87 um square; in two draws two
+clips fell in one tile, so the grid is an approximation), the eleven draws
+together covered 202 of the 294 windows, and every one of the 245 logic
+cells that the ECO added lies in a covered window (the default draw
+alone held 92 of them). The wires of the 575 rerouted nets were not
+mapped to windows, and 92 windows were in no draw.
+
+4 Not checked
 =============
 
 The two clock gate cells are simulated by the project's models in
