@@ -75,9 +75,13 @@ $VERILATE --cc --exe --build -j "$threads" --timing --timescale 1ns/1ps \
 # Workload run and its windows
 # --------------------------------------------------------------------
 
-"$out/obj/bench" +test=workload +period_ns=1 > "$out/workload.log" 2>&1 \
-    || fail "the workload run failed on the netlist, see $out/workload.log"
-grep -qx 'BENCH PASS' "$out/workload.log" || fail "the workload run did not pass, see $out/workload.log"
+# The idle_clocks run is the workload run with the idle clock check,
+# which the project's clock gate models let it make on the netlist too.
+"$out/obj/bench" +test=idle_clocks +period_ns=1 > "$out/workload.log" 2>&1 \
+    || fail "the idle_clocks run failed on the netlist, see $out/workload.log"
+grep -qx 'BENCH PASS' "$out/workload.log" || fail "the idle_clocks run did not pass, see $out/workload.log"
+grep -m 1 'clock gates passed no pulse in 2000 idle clocks' "$out/workload.log" \
+    || fail "the idle_clocks run printed no idle clock verdict, see $out/workload.log"
 
 figure() {
     sed -n "s/^FIGURE $1 \([0-9.]*\)$/\1/p" "$out/workload.log"

@@ -12,7 +12,7 @@ ECO_TB_SOURCES = $(ECO_TB_MODELS) -f $(ECO_SRC)/rtl/files.f $(ECO_TB_FILES)
 # One line of plusargs for each run that the ECO's design.json lists
 ECO_TB_RUNS = python3 -c 'import json; print("\n".join(json.load(open("eco/design.json"))["bench"]["plusargs"]))'
 
-.PHONY: eco-bench eco-bench-verilator eco-bench-faults
+.PHONY: eco-bench eco-bench-verilator eco-bench-faults eco-idle-clocks
 
 # ------------------------------------------------------------------
 # Simulator, four states
@@ -50,6 +50,15 @@ eco-bench-verilator: eco-src
 		if test $$status -eq 0 && $(TB_VERDICT); then echo "pass  $$args  ($$cpu s)"; \
 		else echo "FAIL  $$args  ($$log)"; failed=1; fi; \
 	done; exit $$failed; }
+
+# ------------------------------------------------------------------
+# Idle clock check
+# ------------------------------------------------------------------
+
+# The idle_clocks run of mk/sim.mk on the patched RTL, with the patched
+# copy of the project's clock gate models
+eco-idle-clocks: eco-src
+	$(call idle_clock_run,release 1.1 patched RTL,$(ECO_TB_SOURCES),$(ECO_TB_BUILD)/idle_clocks/rtl.log)
 
 # ------------------------------------------------------------------
 # Seeded border-mode faults

@@ -128,6 +128,7 @@ eco-signoff: eco
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff_eco_full || status=1; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	$(MAKE) --no-print-directory eco-sram-power || status=1; \
+	$(MAKE) --no-print-directory eco-idle-clocks || status=1; \
 	exit $$status
 
 eco-views: eco

@@ -17,6 +17,8 @@ CI_STEPS = model=model-test \
            reset_x=reset-x \
            reset_x_bad_input=reset-x-bad \
            bench_faults_bad_input=bench-faults \
+           idle_clocks=idle-clocks \
+           idle_clocks_bad_input=idle-clocks-bad \
            place=place \
            place_checks=check-place \
            place_checks_bad_input=check-place-bad \
@@ -54,8 +56,8 @@ signoff-early: $(BUILD)/shire_tf/place.def
 # ====================================================================
 
 # Every level from the checkout to GDS, the sign-off command, then the
-# project's own checks, which run even when the command fails so that
-# every miss is seen in one pass. Release 1.0 comes first, then the
+# project's own checks (with the idle clock check on the RTL), which run
+# even when the command fails so that every miss is seen in one pass. Release 1.0 comes first, then the
 # release 1.1 ECO on its final database (eco/eco.mk).
 .PHONY: signoff sram-power sram-power-bad
 
@@ -64,6 +66,7 @@ signoff: final
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff_full || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory sram-power || status=1; \
+	$(MAKE) --no-print-directory idle-clocks-rtl || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 

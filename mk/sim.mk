@@ -22,7 +22,7 @@ TB_RUNS = python3 -c 'import json; print("\n".join(json.load(open("design.json")
 # A run passes when it exits cleanly and its last line is BENCH PASS.
 TB_VERDICT = tail -n 40 $$log | grep -v -e '^FIGURE ' -e '^- ' -e '^\s*$$' | tail -n 1 | grep -qx 'BENCH PASS'
 
-.PHONY: sim bench bench-verilator reset-x reset-x-bad bench-faults
+.PHONY: sim bench bench-verilator reset-x reset-x-bad bench-faults idle-clocks idle-clocks-rtl idle-clocks-bad
 
 # ------------------------------------------------------------------
 # Simulator, four states
@@ -86,17 +86,16 @@ reset-x-bad:
 
 # Each fault is seeded in a copy of the RTL under the build folder, and
 # its run must end in BENCH FAIL with the line given. The faults are the
-# sign-off draw's control survivors that change the SRAM pins or a unit
-# clock gate and nothing at the ports. A build whose clock gate models
-# do not report their pulses must fail the idle clock check too.
+# sign-off draw's control survivors that change the SRAM pins and
+# nothing at the ports. The lookup gate held open is seeded by
+# idle-clocks-bad below.
 FAULT_BUILD = $(TB_BUILD)/faults
 
 # name @ file @ sed expression @ run @ expected line
 TB_FAULTS = \
     'reset_enable_2@tf_bank.v@s/address_enable <= 1.b0;/address_enable <= (BANK == 2);/@+test=workload@bank 2 has ce_in high in reset' \
     'reset_enable_1@tf_bank.v@s/address_enable <= 1.b0;/address_enable <= (BANK == 1);/@+test=reset +seed=5@bank 1 has ce_in high in reset' \
-    'enable_stuck_7@tf_bank.v@s/address_enable <= fill_here | issue_read;/address_enable <= (BANK == 7) | fill_here | issue_read;/@+test=golden@bank 7 \(reads address [0-9a-f]* with no word scheduled\|has ce_in, we_in or addr_in unknown\)' \
-    'lookup_gate_open@tf_brick_tags.v@s/wire lookup_enable = rst | recent_valid | /wire lookup_enable = 1\x27b1 | /@+test=workload@clock pulses passed [0-9]* gates in 2000 idle clocks, the first at .*lookup_gate'
+    'enable_stuck_7@tf_bank.v@s/address_enable <= fill_here | issue_read;/address_enable <= (BANK == 7) | fill_here | issue_read;/@+test=golden@bank 7 \(reads address [0-9a-f]* with no word scheduled\|has ce_in, we_in or addr_in unknown\)'
 
 fault_field = $$(echo "$$fault" | cut -d@ -f$(1))
 
@@ -119,14 +118,64 @@ bench-faults:
 	    else echo "FAIL  $$fault_name was not caught by $$fault_run, see $$log"; failed=1; fi; \
 	done; \
 	test $$failed -eq 0 && echo "bench-faults: every seeded fault was caught" || { echo "bench-faults: failed"; exit 1; }
-	@dir=$(FAULT_BUILD)/no_report; log=$$dir/run.log; rm -rf $$dir; mkdir -p $$dir; \
+
+# ------------------------------------------------------------------
+# Idle clock check
+# ------------------------------------------------------------------
+
+# The idle_clocks run is the workload run followed by the idle clock
+# check: no clock gate may pass a pulse in the 2,000 idle clocks after
+# the last result (specification, section 5). The gates are seen through
+# the project's clock gate models (tb/models/tf_cells.v), which report
+# each gate's pulses, and the run fails when no gate reports. Sign-off's
+# builds take the kit's models of the gate cells, so design.json does
+# not list this run; it is the project's own, on release 1.0's RTL here
+# and on the patched RTL of release 1.1 in eco/bench.mk.
+IDLE_BUILD = $(TB_BUILD)/idle_clocks
+IDLE_PASS  = clock gates passed no pulse in 2000 idle clocks
+
+# $(1) label, $(2) sources, $(3) log
+define idle_clock_run
+	@mkdir -p $(dir $(3))
+	@log=$(3); \
+	$(SIM) --top $(TB_TOP) --timescale 1ns/1ps --threads $(TB_THREADS) $(2) \
+		+test=idle_clocks +period_ns=$(PERIOD_NS) > $$log 2>&1; status=$$?; \
+	if test $$status -eq 0 && $(TB_VERDICT) && grep -q '$(IDLE_PASS)' $$log; then \
+	    echo "PASS  idle clocks, $(1): $$(grep -m 1 '$(IDLE_PASS)' $$log)"; \
+	else echo "FAIL  idle clocks, $(1): $$(grep -m 1 -e '^ERROR' -e 'BENCH FAIL' $$log), see $$log"; exit 1; fi
+endef
+
+idle-clocks: idle-clocks-rtl eco-idle-clocks
+
+idle-clocks-rtl:
+	$(call idle_clock_run,release 1.0 RTL,$(TB_SOURCES),$(IDLE_BUILD)/rtl.log)
+
+# The check must fail on a build whose clock gate models do not report
+# (the reports stripped from a copy of the models) and on a copy of the
+# RTL with sign-off's mutant 103 seeded (the lookup gate's enable stuck
+# at 1), which changes no port and no register.
+IDLE_MUTANT_EDIT = s/wire lookup_enable = rst | recent_valid | /wire lookup_enable = 1\x27b1 | /
+IDLE_MUTANT_LINE = clock pulses passed [0-9]* gates in 2000 idle clocks, the first at .*lookup_gate
+
+idle-clocks-bad:
+	@dir=$(IDLE_BUILD)/no_report; log=$$dir/run.log; rm -rf $$dir; mkdir -p $$dir; \
 	sed -e '/initial tf_probe::/d' -e '/always @(posedge GCLK)/,/tf_probe::gate_pulse/d' tb/models/tf_cells.v > $$dir/tf_cells.v; \
 	if cmp -s tb/models/tf_cells.v $$dir/tf_cells.v; then echo "FAIL  no_report: the edit did not change tb/models/tf_cells.v"; exit 1; fi; \
 	$(SIM) --top $(TB_TOP) --timescale 1ns/1ps --threads $(TB_THREADS) $(filter-out tb/models/tf_cells.v,$(TB_MODELS)) $$dir/tf_cells.v \
-	    -f $(TB_RTL_LIST) $(TB_FILES) +test=workload +period_ns=$(PERIOD_NS) > $$log 2>&1; \
+	    -f $(TB_RTL_LIST) $(TB_FILES) +test=idle_clocks +period_ns=$(PERIOD_NS) > $$log 2>&1; \
 	if grep -q 'no clock gate cell reports its pulses' $$log && grep -q '^BENCH FAIL' $$log; then \
-	    echo "caught  no_report (+test=workload): no clock gate cell reports its pulses"; \
+	    echo "caught  no_report (+test=idle_clocks): no clock gate cell reports its pulses"; \
 	else echo "FAIL  a build whose gate cells do not report passed the idle clock check, see $$log"; exit 1; fi
+	@dir=$(IDLE_BUILD)/mutant_103; log=$$dir/run.log; rm -rf $$dir; mkdir -p $$dir/rtl; \
+	cp $(TB_RTL) $$dir/rtl/; \
+	sed -i "$(IDLE_MUTANT_EDIT)" $$dir/rtl/tf_brick_tags.v; \
+	if cmp -s rtl/tf_brick_tags.v $$dir/rtl/tf_brick_tags.v; then echo "FAIL  mutant_103: the edit did not change rtl/tf_brick_tags.v"; exit 1; fi; \
+	$(SIM) --top $(TB_TOP) --timescale 1ns/1ps --threads $(TB_THREADS) $(TB_MODELS) \
+	    $(addprefix $$dir/,$(TB_RTL)) $(TB_FILES) +test=idle_clocks +period_ns=$(PERIOD_NS) > $$log 2>&1; \
+	if grep -q -e '$(IDLE_MUTANT_LINE)' $$log && grep -q '^BENCH FAIL' $$log; then \
+	    echo "caught  mutant_103 (+test=idle_clocks): $$(grep -m 1 -o -e '$(IDLE_MUTANT_LINE)' $$log)"; \
+	else echo "FAIL  mutant 103 was not caught by the idle clock check, see $$log"; exit 1; fi
+	@echo "idle-clocks-bad: both bad inputs failed the idle clock check"
 
 # ------------------------------------------------------------------
 # Verilator, built as sign-off builds the bench

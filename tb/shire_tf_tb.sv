@@ -1209,7 +1209,9 @@ module shire_tf_tb;
   // Run: sustained workload
   // ------------------------------------------------------------------
 
-  task automatic run_workload();
+  // The idle_clocks run is the same run with the idle clock check,
+  // which needs the project's reporting clock gate models.
+  task automatic run_workload(bit check_gates);
     volume_t volume;
     stream_t stream [$];
     real     load_start;
@@ -1235,14 +1237,19 @@ module shire_tf_tb;
     $display("FIGURE load_start_ns %0.3f", load_start);
     $display("FIGURE load_end_ns %0.3f", load_end);
     $display("FIGURE idle_start_ns %0.3f", $realtime);
-    idle_clock_check(2000);
+    if (check_gates)
+      idle_clock_check(2000);
+    else begin
+      idle(2000);
+      $display("2000 idle clocks; the idle clock check is the idle_clocks run");
+    end
     $display("FIGURE idle_end_ns %0.3f", $realtime);
   endtask
 
-  // Every clock gate stays closed while the block is idle. The clock
-  // gate cell models count themselves and report the pulses at the
-  // output of each gate cell, in the RTL and in the netlists. A build
-  // whose gate cells do not report fails.
+  // Every clock gate stays closed while the block is idle. The
+  // project's clock gate cell models count themselves and report the
+  // pulses at the output of each gate cell, in the RTL and in the
+  // netlists. A build whose gate cells do not report fails.
   task automatic idle_clock_check(int clocks);
     tf_probe::quiet_pulses = 0;
     tf_probe::quiet_gate   = "";
@@ -1371,6 +1378,7 @@ module shire_tf_tb;
       "reset":    cycle_limit = 40000;
       "golden":   cycle_limit = 15000;
       "protocol": cycle_limit = 15000;
+      "idle_clocks": cycle_limit = 40000;
       default:    cycle_limit = 10000;
     endcase
     ready_state = ready_state ^ 32'(seed);
@@ -1390,7 +1398,8 @@ module shire_tf_tb;
     end
 
     case (test)
-      "workload": run_workload();
+      "workload": run_workload(1'b0);
+      "idle_clocks": run_workload(1'b1);
       "edges":    run_edges();
       "stalls":   run_stalls();
       "misses":   run_misses();
