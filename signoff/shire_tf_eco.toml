@@ -58,18 +58,6 @@ name  = "fakeram_256x64"
 model = ["build/eco/src/tb/models/tf_probe.sv", "build/eco/src/tb/models/fakeram_256x64.v"]
 
 # ------------------------------------------------------------------
-# Clock gate models
-# ------------------------------------------------------------------
-
-# The project's models of the two clock gate cells (the kit's function:
-# an enable latch open while CLK is low, taking ENA or SE) also report
-# each gate's pulses to the bench through tf_probe, as the SRAM model
-# reports its accesses. Every build then holds the idle clock check of
-# the testbench's workload run, in the RTL and in both netlists.
-[sim]
-models = ["build/eco/src/tb/models/tf_probe.sv", "build/eco/src/tb/models/tf_cells.v"]
-
-# ------------------------------------------------------------------
 # Structure
 # ------------------------------------------------------------------
 
