@@ -16,6 +16,8 @@ severity, the fix now in the specification, and the test or run that
 covers it. Rows R1 to R10 come from the first review of the plan; rows
 S1 and S2 from a second one. Rows E1 to E7 come from the review of the
 release 1.1 border-mode change (the change plan, before its RTL patch).
+Row H1 is a finding against release 1.1's sign-off method, from a
+clean clone tried before hand-off; release 1.1.1 fixes it.
 
 .. list-table::
    :header-rows: 1
@@ -183,3 +185,19 @@ release 1.1 border-mode change (the change plan, before its RTL patch).
      - The select and polarities are taken from register pins by name
        and the ECO layout is proved equal to the patched RTL.
      - equivalence of the ECO layout with the patched RTL (passes)
+   * - H1
+     - The kit's clock gate cells replaced in sign-off's builds: both
+       sign-off configurations named the project's reporting models of
+       ``ICGx1`` and ``ICGx2`` under ``[sim] models``, so sign-off's
+       ``bench``, ``coverage``, ``mutants`` and ``gatesim`` runs
+       simulated a model read from the kit, not proved equal to it, in
+       place of sign-off's own, and its ``workload`` run failed on any
+       correct model of the cells that does not report.
+     - medium
+     - Release 1.1.1: no cell model under ``[sim]``; the idle clock
+       check is the project's own ``idle_clocks`` run, which sign-off's
+       bench does not list, and mutant 103 is a listed survivor (test
+       plan, sections 3 and 7.2).
+     - release run r13: SIGNOFF PASS of both configurations on
+       sign-off's own gate models; ``make idle-clocks`` and ``make
+       idle-clocks-bad`` (both pass)

@@ -115,9 +115,12 @@ The steps are the following:
 3. The testbench is built on the netlist, the cell models and the
    project's SRAM model (``tb/models/fakeram_256x64.v``) by
    ``$(VERILATE)`` with Verilator's options and the driver
-   ``checks/power_harness.cpp``, and the workload run must end with
-   ``BENCH PASS`` at the 1 ns period.
-4. The run is repeated once for each window edge, and each repeat writes
+   ``checks/power_harness.cpp``. Its ``idle_clocks`` run, the workload
+   run followed by the idle clock check (section 7), must end with
+   ``BENCH PASS`` at the 1 ns period, with no gate pulse in the idle
+   window.
+4. The ``workload`` run, the same stimulus without the gate check, is
+   repeated once for each window edge, and each repeat writes
    a SAIF file from time 0 to its edge. ``checks/saif_window.py`` takes
    the difference of two such files as the activity of a window.
 5. The layout tool's timing engine reads the TT Liberty of every Vt and
@@ -182,14 +185,37 @@ tool (``checks/odb_to_def.tcl``). The floorplan figure must lie within
 in ``flow/outline.mk``. The final figure is read from the final DEF and
 is reported without a limit.
 
-7 Four-state reset simulation
-=============================
+7 Four-state reset simulation and idle clocks
+=============================================
 
 The four-state reset simulation is the testbench's own run
 (``make reset-x``). It starts with every flop unknown and fails if a
 control output stays unknown after the minimum reset. ``make
 reset-x-bad`` shows it failing on a copy of the RTL whose ``req_ready``
 misses its reset (test plan, section 5).
+
+The idle clock check is the testbench's own run ``idle_clocks``: the
+sustained workload, then 2,000 idle clocks in which no clock gate may
+pass a pulse (specification, section 5). It observes the output of
+every clock gate cell through the project's models of the two gate
+cells (``tb/models/tf_cells.v``), which count themselves and report each
+pulse while the bench marks the block idle, and it fails when no gate
+reports. It runs on these builds:
+
+* release 1.0's RTL (``make idle-clocks-rtl``, 29 gates) and the patched
+  RTL of release 1.1 (``make eco-idle-clocks``, 29 gates); ``make
+  idle-clocks`` runs both, in CI, and ``make signoff`` runs each among
+  its configuration's own checks;
+* the final netlist of each release (2,022 gates), inside the idle power
+  check (section 4), whose first gate-level run is ``idle_clocks``.
+
+Sign-off's builds take the kit's models of the gate cells, so they do
+not run this check, and ``design.json`` does not list the run. ``make
+idle-clocks-bad`` shows it failing twice: on a build whose gate models
+have their reports stripped (``no clock gate cell reports its pulses``)
+and on a copy of the RTL with sign-off's mutant 103 seeded, the lookup
+gate's enable stuck at 1 (``clock pulses passed 29 gates in 2000 idle
+clocks, the first at shire_tf_tb.dut.u_brick_tags.lookup_gate``).
 
 8 Refusals
 ==========
@@ -239,9 +265,9 @@ the handshake registers ``req_ready``, ``res_valid``, ``miss_valid`` and
 unit in both windows is given by the power reports of the hand-off
 views (integration notes, section 9). The idle clock power is the trunk
 of the tree from the port to the unit gates, with the ungated flops and
-the SRAM clock pins. In the gate-level workload run of the power check,
-none of the 2,022 clock gates of the final netlist passed a pulse in
-the idle window.
+the SRAM clock pins. In the gate-level run of the power check, none of
+the 2,022 clock gates of the final netlist passed a pulse in the idle
+window.
 
 The same checks run on the release 1.1 ECO layout with ``make
 eco-own-checks``, which points them at ``build/eco``: the ECO's final

@@ -158,9 +158,10 @@ Every run applies every check below from the first edge that samples
        that samples ``rst_n`` low, nor with ``ce_in``, ``we_in`` or
        ``addr_in`` unknown after reset has acted.
    * - Idle clocks
-     - In the workload run, no clock gate passes a pulse in the 2,000
-       idle clocks after the last result (specification, section 5).
-       The run fails when no gate cell reports.
+     - In the ``idle_clocks`` run, the project's own, no clock gate
+       passes a pulse in the 2,000 idle clocks after the last result
+       (specification, section 5). The run fails when no gate cell
+       reports. Sign-off's builds do not run it (below).
 
 A transfer at an edge that samples ``rst_n`` low is discarded by the
 bench, as the interface specification (section 5) states.
@@ -169,7 +170,7 @@ The SRAM model reports its accesses to the bench through the package
 ``tf_probe``. It finds its bank from its instance path, which names the
 channel alike in the RTL and in the netlists.
 
-The clock gates are observed by their cell models in
+The clock gates are observed by the project's cell models in
 ``tb/models/tf_cells.v``: ``ICGx2_ASAP7_75t_L`` (the cell of
 ``tf_clock_gate``) and ``ICGx1_ASAP7_75t_L`` (the cell that synthesis
 infers, and the only other gate cell in either netlist). Both have the
@@ -180,23 +181,34 @@ kit's Verilog model of the cells, not proved. Each gate counts itself in
 the rising edges of ``GCLK`` with its instance name. The RTL holds 29
 gates, and each netlist 2,022.
 
-Every build takes these models: the project's runs, the gate-level
-workload run of the power check, and sign-off's builds, whose
-configurations name the file under ``[sim] models``, so that the two
-cells are simulated by the project's models in sign-off's ``bench``,
-``coverage``, ``mutants`` and ``gatesim`` builds too (sign-off notes
-this in its gate-level check). Sign-off's help gives that key for delay
-lines, oscillators and own cells; here it carries kit cells, whose
-function the models keep, so that the bench can see the gated clocks
-without reaching inside the design. Sign-off's own model of the two
-cells is therefore not exercised by its gate-level runs.
+The project's builds take these models: the runs of section 5, the
+seeded faults, and the gate-level runs of the idle power check.
+Sign-off's builds take the kit's models of the two cells, since its
+configurations name no cell model under ``[sim]``, so its ``bench``,
+``coverage``, ``mutants`` and ``gatesim`` checks simulate the kit's
+clock gates. No run that ``design.json`` lists depends on the gates
+reporting: the ``workload`` run holds the same 2,000 idle clocks but
+makes no gate check, and sign-off's ``bench`` check passes every run on
+the kit's models.
 
-The ``workload`` run fails when no gate reports, so a build that uses
-another model of the cells fails the idle clock check: sign-off's
-``bench`` check of a configuration without ``[sim] models`` failed its
-``workload`` run with ``no clock gate cell reports its pulses``, and
-``make bench-faults`` builds the bench with the reports stripped from
-the models (``no_report``), which must fail the same way.
+The idle clock check is therefore a run of the project's own, which
+sign-off's builds do not run: ``idle_clocks``, the ``workload`` run
+followed by the check. ``make idle-clocks`` runs it on release 1.0's
+RTL and on the patched RTL of release 1.1, ``make signoff`` runs it for
+each configuration among its own checks, and the idle power check runs
+it on each release's final netlist (project checks, sections 4 and 7).
+``make idle-clocks-bad`` shows it failing on a build whose gate models
+have their reports stripped (``no_report``, which fails with ``no clock
+gate cell reports its pulses``) and on a copy of the RTL with sign-off's
+mutant 103 seeded (section 7.2).
+
+Between release 1.1 and release 1.1.1, both sign-off configurations
+named the reporting models under ``[sim] models``, so that the check ran
+in sign-off's own builds and its draw caught mutant 103. That key is
+given for delay lines, oscillators and the project's own cells, and it
+replaced sign-off's model of two kit cells with a model read from the
+kit, not proved equal to it, in every one of sign-off's builds (review
+finding H1). Release 1.1.1 takes the key out again.
 
 The ports do not show when a list starts with its held word, because
 that start takes no read. The sequencer may have started such a list
@@ -228,9 +240,8 @@ each covers are those of the design review.
      - The sustained workload of the specification (section 8), with the
        request stream of the reference model (section 6.1) regenerated
        in the bench, the fixed L1 and ``res_ready`` always high.
-       Prints ``clocks_per_sample``, then holds 2,000 idle clocks, in
-       which no clock gate may pass a pulse. The load and idle windows
-       are printed in ns for the power runs.
+       Prints ``clocks_per_sample``, then holds 2,000 idle clocks. The
+       load and idle windows are printed in ns for the power runs.
      - R7
      - pass
    * - ``edges`` (1)
@@ -302,7 +313,9 @@ each covers are those of the design review.
 
 The four-state reset run (``reset_x``) is not a sign-off run. It takes
 one sample with the reset volume and eight more after a configuration
-packet, and serves ``make reset-x``.
+packet, and serves ``make reset-x``. Nor is ``idle_clocks``, the
+``workload`` run followed by the idle clock check (section 3), which
+needs the project's clock gate models and serves ``make idle-clocks``.
 
 5 Running
 =========
@@ -319,8 +332,14 @@ Target                      Runs
 ``make reset-x``            the four-state reset run, every flop unknown at start
 ``make reset-x-bad``        the same run on a copy of the RTL without the reset
                             of ``req_ready``, which must fail
-``make bench-faults``       one run on each of four copies of the RTL with a
+``make bench-faults``       one run on each of three copies of the RTL with a
                             seeded fault (section 7.2), each of which must fail
+``make idle-clocks``        the ``idle_clocks`` run on release 1.0's RTL and on
+                            the patched RTL (``idle-clocks-rtl``,
+                            ``eco-idle-clocks``)
+``make idle-clocks-bad``    the same run on a build whose gate models do not
+                            report and on a copy of the RTL with mutant 103,
+                            each of which must fail
 ==========================  =====================================================
 
 ``make reset-x-bad`` copies the RTL to ``build/tb/reset_x_bad/``, removes
@@ -336,7 +355,8 @@ and its last line is ``BENCH PASS``.
 =========
 
 Every run passes on the RTL in Verilator and in the simulator, and
-``make reset-x``, ``make reset-x-bad`` and ``make bench-faults`` pass.
+``make reset-x``, ``make reset-x-bad``, ``make bench-faults``, ``make
+idle-clocks`` and ``make idle-clocks-bad`` pass.
 In the whole sign-off of run r08, the ``design``, ``bench``,
 ``gatesim``, ``coverage`` and ``mutants`` checks pass, ``gatesim`` on the
 synthesized and on the final netlist. The figures of those runs, at the
@@ -485,9 +505,11 @@ text of each expression.
        in which its bank has no word scheduled.
    * - 103
      - Lookup clock gate enable stuck at 1
-     - Caught by ``workload`` (idle clocks), where the lookup gate
-       passes a pulse in every one of the 2,000 idle clocks, in the
-       project's builds and in sign-off's draw (section 3, idle clocks).
+     - Survives sign-off's draw. Equivalent at the ports and at every
+       register; only the lookup unit's gated clock changes, which
+       pulses in every clock, also while the block is idle. Caught by
+       the project's ``idle_clocks`` run, which sign-off's builds do not
+       run (below).
    * - 113
      - Bank 6, held-word clear taken during a stall instead of when a
        configuration packet leaves the lookup
@@ -501,37 +523,79 @@ text of each expression.
        either order there, since the ports do not show the clock of
        that clear (section 3).
 
-``make bench-faults`` seeds 99, 111, 107 and 103 in copies of the RTL
-under ``build/tb/faults/`` and passes only when each run ends in
-``BENCH FAIL`` with the line of its check. Bank numbers of the seeded
-copies follow the draw: the reset fault in banks 2 and 1, the stuck
-enable in bank 7.
+Mutant 103 holds the term ``rst | recent_valid`` of ``lookup_enable``
+in ``tf_brick_tags`` at 1, so the enable is 1 and the lookup gate passes
+every clock. The original enable is low only in a
+clock with no registered reset, no ``recent_valid`` and no
+``config_applied``, and with either a stall or no head, no sample in
+the lookup and no busy buffer entry. In such a clock every register
+behind the gate already keeps its value through its own data enable:
+
+* ``lookup_valid`` is set by ``take`` and cleared by ``leave`` or
+  ``config_leave``. Each of the three needs no stall, ``take`` a head
+  and the other two a sample in the lookup, so all three are low.
+* The lookup register of the specification (section 3): ``lookup_config``,
+  ``lookup_tag``, ``lookup_low``, ``lookup_high``, ``lookup_span`` and
+  ``lookup_voxels`` load on ``take``; ``lookup_base``, ``lookup_last_x``,
+  ``lookup_last_y`` and the clamp ``dimension`` on ``take`` with a
+  packet, and so does ``border_mode`` in release 1.1.
+* ``volume_base`` and ``bricks_x`` load on ``config_leave``,
+  ``bricks_xy`` on ``config_applied``, ``recent_slots`` on ``leave`` and
+  ``order`` on ``recent_valid``. ``config_applied`` and
+  ``recent_valid`` load ``config_leave`` and ``leave``, which are low,
+  as they already are.
+* ``busy``, ``pins`` and ``alloc_entry`` change on ``leave`` and on
+  ``free_valid``. The select unit raises ``free_valid`` only without a
+  stall (its stall copy equals the lookup's), and without a stall the
+  closed gate means that no entry is busy, so a free would clear an
+  entry that is already clear, whose pins are zero.
+
+So no port and no register that the specification names can show 103;
+only the pulses of ``lookup_clk`` differ, which section 5 of the
+specification forbids while the block is idle, a matter of power. The
+project's ``idle_clocks`` run catches it: ``make idle-clocks-bad`` seeds
+it in a copy of the RTL, where the lookup gate passes a pulse in every
+one of the 2,000 idle clocks (``clock pulses passed 29 gates in 2000
+idle clocks, the first at shire_tf_tb.dut.u_brick_tags.lookup_gate``).
+Sign-off's draw cannot see it, since its builds take the kit's gate
+models and its bench lists no run that depends on the gates reporting
+(section 3). It is left a survivor: neither the design nor the draw is
+changed for it.
+
+``make bench-faults`` seeds 99, 111 and 107 in copies of the RTL under
+``build/tb/faults/`` and passes only when each run ends in ``BENCH
+FAIL`` with the line of its check. Bank numbers of the seeded copies
+follow the draw: the reset fault in banks 2 and 1, the stuck enable in
+bank 7.
 
 In run r08, sign-off's draw catches 99, 107 and 111 through the SRAM
 checks. It sets aside four control mutants (91, 96, 97 and 110) by its
 rule for a RAM's idle pins, unused reads and word order, and leaves 103
 and 113 as survivors, within the 6 that the control bar allows.
 
-Since the clock gate models report in sign-off's builds too (section 3),
-sign-off's draw also catches 103, through the idle clock check of the
-``workload`` run. Sign-off's mutant check alone (``--only mutants``, not
-a whole run), run on commit 07fda35 for both configurations, gave the
-figures below; the whole runs of run r12 repeat them. The draw is the
-same in both configurations, and 113 is the one survivor.
+Between release 1.1 and release 1.1.1 the reporting clock gate models
+stood in sign-off's builds too (section 3), and its draw caught 103
+through the idle clock check, then part of the ``workload`` run: control
+19 of 20 (95%) on commit 07fda35 and in run r12, 113 the one survivor.
+Release 1.1.1 gives sign-off its own gate models again, and 103
+survives as in run r08: sign-off's function checks of both
+configurations on commit 05b4f4f gave the last column below. The draw is
+the same in both configurations.
 
-=====================  ==================  ============================
-Draw                   Run r08             Commit 07fda35, release 1.0
-                                           and the ECO configuration
-=====================  ==================  ============================
-All modules            30 of 30 (100%)     30 of 30 (100%)
-Control logic          18 of 20 (90%)      19 of 20 (95%)
-Survivors              103, 113            113
-=====================  ==================  ============================
+=====================  ===============  ===============  ===============
+Draw                   Run r08          Run r12          Release 1.1.1,
+                                        (release 1.1)    both
+                                                         configurations
+=====================  ===============  ===============  ===============
+All modules            30 of 30 (100%)  30 of 30 (100%)  30 of 30 (100%)
+Control logic          18 of 20 (90%)   19 of 20 (95%)   18 of 20 (90%)
+Survivors              103, 113         113              103, 113
+=====================  ===============  ===============  ===============
 
-Between the two, a watcher bound into the gate cells from the bench
+Before release 1.1, a watcher bound into the gate cells from the bench
 caught 103 as well, but sign-off's design check failed its ``bind``
 statements as ``bench/inside``, since a bench may not reach inside the
-design; it was replaced by the reporting models.
+design.
 
 8 Border mode
 =============
@@ -672,6 +736,6 @@ before any sample reads it. The same holds for the clamp dimensions.
 
 The ECO configuration's ``bench``, ``coverage`` and ``mutants`` checks
 run sign-off's draw on the patched RTL with this bench (``make
-eco-signoff-bench``, in CI). The ECO configuration names the patched
-copy of the clock gate models under ``[sim] models``, so its draw also
-catches 103 (section 7.2).
+eco-signoff-bench``, in CI), with the same survivors 103 and 113 as
+release 1.0 (section 7.2). ``make eco-idle-clocks`` runs the idle clock
+check on the patched RTL.
