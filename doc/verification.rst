@@ -579,8 +579,9 @@ through the idle clock check, then part of the ``workload`` run: control
 19 of 20 (95%) on commit 07fda35 and in run r12, 113 the one survivor.
 Release 1.1.1 gives sign-off its own gate models again, and 103
 survives as in run r08: sign-off's function checks of both
-configurations on commit 05b4f4f gave the last column below. The draw is
-the same in both configurations.
+configurations on commit 05b4f4f gave the last column below, and the
+whole runs of release 1.1.1 (run r13) repeat it. The draw is the same in
+both configurations.
 
 =====================  ===============  ===============  ===============
 Draw                   Run r08          Run r12          Release 1.1.1,

@@ -162,6 +162,17 @@ area after the stage, without the SRAMs.
      - not read (incremental)
      - 0
      - 9,806
+   * - r13
+     - db24f8e
+     - release 1.1.1: both whole sign-offs with the release bars on
+       sign-off's own gate models, views; idle clock check as an own run
+     - 55,169
+     - +27.9
+     - 0
+     - +5.5
+     - not read (incremental)
+     - 0
+     - 9,806
 
 From r03 on, WNS and hold are the sign-off figures on the extracted
 layout, with the propagated tree. Overflow counts the tracks over the
