@@ -134,7 +134,21 @@ The digests below let the next release compare byte for byte.
    2f5f8b8f8cef468cea3491548a0021d121eab340c21c1fbc76914df053159221  build/eco/final/shire_tf.def
    064d5c56199e993327c8d6070d4d84eb04e494199b6cf767e8301918efa62d73  build/eco/final/shire_tf.v
 
-4 Not checked
+4 More DRC draws on release 1.0's layout
+=========================================
+
+Sign-off's DRC deck runs on 59 of the die's 294 windows, drawn at
+random. On release 1.0's final layout, equal byte for byte to this
+run's, ``signoff run signoff/shire_tf.toml --only drc --seed N`` was run
+for the seeds 2 to 11, each with its own ``--out``, two at a time; every
+draw passed (``PASS drc 3 of 3 items passed``, 0 violations, 10.7 to
+12.4 minutes each). ``scripts/drc_windows.py``, given release 1.0's
+final DEF as both start and final, counts the windows: the eleven draws
+together covered 202 of the 294 windows, the same windows as on the ECO
+layout in run r12, since the draw depends on the seed alone, and 92
+windows were in no draw.
+
+5 Not checked
 =============
 
 The idle clock check runs on the project's models of the two gate
