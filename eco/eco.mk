@@ -154,3 +154,4 @@ eco-model-test: eco-src
 	cd $(ECO_SRC) && python3 -m pytest -q -p no:cacheprovider model
 
 include eco/bench.mk
+include eco/sram_gate/sram_gate.mk
