@@ -33,12 +33,12 @@ max    = 0
 figure = "cells_added"
 max    = 9
 
-# The gates' clock, gated clock, enable and scan enable nets, the
-# channel net and trunk leaf that the early tap changes, the port net
-# and the tap's own net (change document, section 3)
+# The 29 nets that the change connects, and at most one neighbour for
+# each gate whose wire the router shifts to keep its spacing to the new
+# wires (change document, section 3)
 [[goal]]
 figure = "nets_rerouted"
-max    = 29
+max    = 37
 
 # ------------------------------------------------------------------
 # Modes

@@ -251,7 +251,10 @@ foreach path $paths {
 # Legalisation
 # --------------------------------------------------------------------
 
-# Fill makes way, the start cells are locked, and only the gates move.
+# Fill makes way. Each added cell then takes the free site nearest its
+# target that no wire or via of another net crosses on M1 or M2, so that
+# the router reaches its pins without moving a wire of a net that the
+# change does not touch.
 set filler_masters {}
 foreach inst [$block getInsts] {
     if {[string match FILLER_* [$inst getName]]} {
@@ -265,6 +268,105 @@ set targets [dict create]
 foreach inst $added {
     dict set targets $inst [centre $inst]
 }
+
+proc overlaps {a b} {
+    expr {[lindex $a 0] < [lindex $b 2] && [lindex $b 0] < [lindex $a 2] &&
+          [lindex $a 1] < [lindex $b 3] && [lindex $b 1] < [lindex $a 3]}
+}
+
+# Wires and vias on M1 and M2 of the nets that the change leaves alone,
+# in a window round a point, widened by a spacing margin
+proc foreign_shapes {x y reach margin} {
+    set window [list [expr {$x - $reach}] [expr {$y - $reach}] [expr {$x + $reach}] [expr {$y + $reach}]]
+    set shapes {}
+    set shape [odb::dbShape]
+    foreach net [$::block getNets] {
+        if {[dict exists $::touched [$net getName]] || [$net getSigType] in {POWER GROUND}} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set box [$wire getBBox]
+        if {![overlaps $window [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]} continue
+        set iterator [odb::dbWireShapeItr]
+        $iterator begin $wire
+        while {[$iterator next $shape]} {
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [[$shape getVia] getTechVia]
+                }
+                set layer [[$via getBottomLayer] getName]
+            } else {
+                set layer [[$shape getTechLayer] getName]
+            }
+            if {$layer ni {M1 M2}} continue
+            set rect [list [expr {[$shape xMin] - $margin}] [expr {[$shape yMin] - $margin}] \
+                          [expr {[$shape xMax] + $margin}] [expr {[$shape yMax] + $margin}]]
+            if {[overlaps $window $rect]} {
+                lappend shapes $rect
+            }
+        }
+    }
+    return $shapes
+}
+
+set reach [expr {8 * $dbu}]
+set margin [expr {$dbu / 10}]
+foreach inst $added {
+    lassign [dict get $targets $inst] target_x target_y
+    set master [$inst getMaster]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set window [list [expr {$target_x - $reach}] [expr {$target_y - $reach}] \
+                     [expr {$target_x + $reach}] [expr {$target_y + $reach}]]
+    set blocked [foreign_shapes $target_x $target_y $reach $margin]
+    foreach other [$block getInsts] {
+        if {$other eq $inst} continue
+        if {[lsearch -exact $added $other] >= 0 && [lsearch -exact $added $other] > [lsearch -exact $added $inst]} continue
+        set box [$other getBBox]
+        set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {[overlaps $window $rect]} {
+            lappend blocked $rect
+        }
+    }
+    set best ""
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box yMax] < [lindex $window 1] || [$row_box yMin] > [lindex $window 3]} continue
+        if {[$row_box yMax] - [$row_box yMin] != $height} continue
+        set site_width [[$row getSite] getWidth]
+        set first [expr {max([$row_box xMin], [lindex $window 0])}]
+        set first [expr {[$row_box xMin] + (($first - [$row_box xMin] + $site_width - 1) / $site_width) * $site_width}]
+        for {set x $first} {$x + $width <= min([$row_box xMax], [lindex $window 2])} {incr x $site_width} {
+            set rect [list $x [$row_box yMin] [expr {$x + $width}] [$row_box yMax]]
+            set distance [expr {abs($x + $width / 2 - $target_x) + abs([$row_box yMin] + $height / 2 - $target_y)}]
+            if {$best ne "" && $distance >= [lindex $best 0]} continue
+            set free 1
+            foreach block_rect $blocked {
+                if {[overlaps $rect $block_rect]} {
+                    set free 0
+                    break
+                }
+            }
+            if {$free} {
+                set best [list $distance $x [$row_box yMin] [$row getOrient]]
+            }
+        }
+    }
+    if {$best eq ""} {
+        error "sram_gate: no free site without foreign M1 or M2 wires within 8 um of [plain [$inst getName]]'s target"
+    }
+    lassign $best distance x y orient
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+
+# The sites are legal, so the legaliser, with every other cell locked,
+# must leave the added cells where they are.
+set chosen [dict create]
+foreach inst $added {
+    dict set chosen $inst [centre $inst]
+}
 set statuses [dict create]
 foreach inst [$block getInsts] {
     if {[dict exists $targets $inst]} continue
@@ -274,6 +376,11 @@ foreach inst [$block getInsts] {
 detailed_placement
 dict for {inst status} $statuses {
     $inst setPlacementStatus $status
+}
+foreach inst $added {
+    if {[centre $inst] ne [dict get $chosen $inst]} {
+        error "sram_gate: the legaliser moved [plain [$inst getName]] off its chosen site"
+    }
 }
 filler_placement -prefix FILLER_ $filler_masters
 check_placement -verbose
