@@ -34,7 +34,13 @@ CI_STEPS = model=model-test \
            early=signoff-early \
            eco_model=eco-model-test \
            eco_bench=eco-signoff-bench \
-           eco_bench_faults=eco-bench-faults
+           eco_bench_faults=eco-bench-faults \
+           sram_gate_bench=sram-gate-signoff-bench \
+           sram_gate_reset_x=sram-gate-reset-x \
+           sram_gate_idle_clocks=sram-gate-idle-clocks \
+           sram_gate_idle_clocks_bad_input=sram-gate-idle-clocks-bad \
+           sram_gate_sram_power_bad_input=sram-gate-sram-power-bad \
+           sram_gate_power_targets_bad_input=sram-gate-power-targets-bad
 
 ci:
 	bash scripts/ci_steps.sh $(CI_STEPS)
@@ -57,8 +63,10 @@ signoff-early: $(BUILD)/shire_tf/place.def
 
 # Every level from the checkout to GDS, the sign-off command, then the
 # project's own checks (with the idle clock check on the RTL), which run
-# even when the command fails so that every miss is seen in one pass. Release 1.0 comes first, then the
-# release 1.1 ECO on its final database (eco/eco.mk).
+# even when the command fails so that every miss is seen in one pass.
+# Release 1.0 comes first, then the release 1.1 ECO on its final
+# database (eco/eco.mk), then the release 1.2 ECO on release 1.1's
+# (eco/sram_gate/sram_gate.mk).
 .PHONY: signoff sram-power sram-power-bad
 
 signoff: final
@@ -68,6 +76,7 @@ signoff: final
 	$(MAKE) --no-print-directory sram-power || status=1; \
 	$(MAKE) --no-print-directory idle-clocks-rtl || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory sram-gate-signoff || status=1; \
 	exit $$status
 
 sram-power:

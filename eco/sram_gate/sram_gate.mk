@@ -40,7 +40,9 @@ $(eval $(call stamp,sg_synth,$(SG_SYNTH_INPUTS)))
 
 sram-gate-synth: $(SG_BUILD)/synth/shire_tf.v
 
-$(SG_BUILD)/synth/shire_tf.v $(SG_BUILD)/synth/hierarchy.tsv &: $(SUMS)/sg_synth.sum $(SG_SRC)/rtl/files.f
+# Stages follow the content stamps only, so that copying the sources
+# again without a change redoes nothing after them.
+$(SG_BUILD)/synth/shire_tf.v $(SG_BUILD)/synth/hierarchy.tsv &: $(SUMS)/sg_synth.sum
 	rm -rf $(SG_BUILD)/synth
 	mkdir -p $(SG_BUILD)/synth
 	$(call synth_recipe,$(SG_BUILD)/synth,$(SG_SRC)/rtl/files.f,constraints/func.sdc)
@@ -170,7 +172,9 @@ $(SG_BUILD)/place/shire_tf.odb $(SG_BUILD)/place/shire_tf.v $(SG_BUILD)/place/to
 	    $(call sg_layout_recipe,eco/sram_gate/place.tcl,$(SG_BUILD)/place/place.log)
 
 # The proof writes its pass mark only when it holds.
-$(SG_BUILD)/place/lec.pass: $(SG_BUILD)/place/shire_tf.v $(SG_BUILD)/synth/shire_tf.v $(SG_SRC)/rtl/files.f
+$(eval $(call stamp,sg_lec,$(SG_BUILD)/place/shire_tf.v $(SG_BUILD)/synth/shire_tf.v $(SG_SRC)/rtl/files.f))
+
+$(SG_BUILD)/place/lec.pass: $(SUMS)/sg_lec.sum
 	rm -f $@
 	$(call sg_lec_recipe,$(SG_BUILD)/place/shire_tf.v,$(SG_BUILD)/lec_placed)
 	touch $@
@@ -251,9 +255,12 @@ sram-gate-signoff: sram-gate
 	@status=0; \
 	signoff run $(SG_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff_sram_gate_full || status=1; \
 	$(MAKE) --no-print-directory sram-gate-lec-final || status=1; \
+	$(MAKE) --no-print-directory sram-gate-lec-bad || status=1; \
 	$(MAKE) --no-print-directory sram-gate-own-checks || status=1; \
+	$(MAKE) --no-print-directory sram-gate-power-targets || status=1; \
 	$(MAKE) --no-print-directory sram-gate-sram-power || status=1; \
 	$(MAKE) --no-print-directory sram-gate-idle-clocks || status=1; \
+	$(MAKE) --no-print-directory sram-gate-reset-x || status=1; \
 	exit $$status
 
 sram-gate-views: sram-gate
@@ -287,3 +294,41 @@ sram-gate-sram-power-bad:
 	@python3 checks/sram_power.py $(SG_SRAM_TABLE) --config $(SG_SIGNOFF_CONFIG) > $(SG_BUILD)/sram_power_bad.log 2>&1 \
 	    || { cat $(SG_BUILD)/sram_power_bad.log; echo "FAIL  the gated table with the addition failed"; exit 1; }
 	@echo "passed   gated table with the addition: $$(tail -n 1 $(SG_BUILD)/sram_power_bad.log)"
+
+# ====================================================================
+# Power targets
+# ====================================================================
+
+# Idle, full load and SRAM idle power at TT, from the own power check's
+# analysis of the final netlist with the workload run's activity
+SG_SRAM_LIB = $(ASAP7_LIBS)/fakeram_256x64.lib
+
+.PHONY: sram-gate-power-targets sram-gate-power-targets-bad
+sram-gate-power-targets:
+	python3 checks/power_targets.py --load $(SG_BUILD)/checks/power/load.json \
+	    --idle $(SG_BUILD)/checks/power/idle.json --sram-lib $(SG_SRAM_LIB)
+
+# Release 1.1's group totals (typed in from its own power check) must
+# miss all three targets.
+sram-gate-power-targets-bad:
+	@mkdir -p $(SG_BUILD)
+	@if python3 checks/power_targets.py --load tests/cases/power_targets_bad/load.json \
+	    --idle tests/cases/power_targets_bad/idle.json --sram-lib $(SG_SRAM_LIB) > $(SG_BUILD)/power_targets_bad.log 2>&1 \
+	    || test $$(grep -c '^FAIL  ' $(SG_BUILD)/power_targets_bad.log) -ne 3; then \
+	    cat $(SG_BUILD)/power_targets_bad.log; echo "FAIL  release 1.1's power did not miss the three targets"; exit 1; fi
+	@grep '^FAIL  ' $(SG_BUILD)/power_targets_bad.log | sed 's/^FAIL  /refused  /'
+
+# ------------------------------------------------------------------
+# Four-state reset run
+# ------------------------------------------------------------------
+
+# The reset_x run of mk/sim.mk on the release 1.2 RTL: the SRAM gates'
+# latches start unknown, and no control output may stay unknown.
+.PHONY: sram-gate-reset-x
+sram-gate-reset-x: sram-gate-src
+	@mkdir -p $(SG_TB_BUILD)/sim
+	@log=$(SG_TB_BUILD)/sim/reset_x.log; \
+	$(SIM) --top $(TB_TOP) --timescale 1ns/1ps --threads $(TB_THREADS) $(SG_TB_SOURCES) \
+		+test=reset_x +period_ns=$(PERIOD_NS) > $$log 2>&1; status=$$?; \
+	tail -n 4 $$log; \
+	test $$status -eq 0 && $(TB_VERDICT) || { echo "sram-gate-reset-x: failed, see $$log"; exit 1; }
