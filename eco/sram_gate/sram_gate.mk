@@ -258,6 +258,7 @@ sram-gate-signoff: sram-gate
 	$(MAKE) --no-print-directory sram-gate-lec-bad || status=1; \
 	$(MAKE) --no-print-directory sram-gate-own-checks || status=1; \
 	$(MAKE) --no-print-directory sram-gate-power-targets || status=1; \
+	python3 flow/check_vt.py --def $(SG_BUILD)/final/shire_tf.def || status=1; \
 	$(MAKE) --no-print-directory sram-gate-sram-power || status=1; \
 	$(MAKE) --no-print-directory sram-gate-idle-clocks || status=1; \
 	$(MAKE) --no-print-directory sram-gate-reset-x || status=1; \
