@@ -17,7 +17,11 @@ covers it. Rows R1 to R10 come from the first review of the plan; rows
 S1 and S2 from a second one. Rows E1 to E7 come from the review of the
 release 1.1 border-mode change (the change plan, before its RTL patch).
 Row H1 is a finding against release 1.1's sign-off method, from a
-clean clone tried before hand-off; release 1.1.1 fixes it.
+clean clone tried before hand-off; release 1.1.1 fixes it. Rows P1 to
+P3 come from the review of the release 1.2 plan (SRAM clock gating),
+and rows P4 to P11 from a review of its change document by a reviewer
+who had no part in it and was given only the statement of work and the
+change document.
 
 .. list-table::
    :header-rows: 1
@@ -201,3 +205,116 @@ clean clone tried before hand-off; release 1.1.1 fixes it.
      - release run r13: SIGNOFF PASS of both configurations on
        sign-off's own gate models; ``make idle-clocks`` and ``make
        idle-clocks-bad`` (both pass)
+   * - P1
+     - With gated SRAM clocks the workload charges each SRAM about
+       1.98 mW on average, the less busy banks less. Sign-off's
+       ``[power] macro_mw`` adds power in its own drop analysis but not
+       to ``power/instances.tsv``, which the SRAM power check read
+       against its 2 mW bar, so the check failed on a design that meets
+       the assumption.
+     - medium
+     - The check reads the addition from the configuration, judges the
+       table's figure plus the addition, prints both, and refuses a
+       gated table judged without it (release 1.2 change, section 5.2).
+     - ``make sram-gate-sram-power`` on the release 1.2 run and ``make
+       sram-gate-sram-power-bad`` (both pass)
+   * - P2
+     - Every flop is an SDFH with only QN, and the ECO script of release
+       1.1 takes register signals from their QN nets. A gate enabled
+       from the ``address_enable`` register's own net gets the inverse:
+       idle banks are clocked on every edge and every access edge is
+       blocked.
+     - high
+     - The enable is the net on the macro's own ``ce_in`` pin, found
+       from the macro's instance terminal, and the placed netlist is
+       proved equal to the release 1.2 RTL before routing.
+     - proof of the placed netlist (passes); ``make sram-gate-lec-bad``,
+       bank 0's gate enabled from the QN net (refused, not equivalent);
+       sign-off's ``gatesim`` and the idle clock check on the final
+       netlist (2,030 gates)
+   * - P3
+     - The plan said shift-mode timing at the SRAM pins is unchanged,
+       but the gate's delay is in the clock path whatever SE is. At FF
+       the earliest SRAM input had about 8 ps of hold before wire delay
+       and the gate takes 12 to 16 ps, so hold failed in both modes.
+     - high
+     - The FF hold of all 592 inputs was read in both modes on release
+       1.1's layout; channel 0, whose macros keep under 20 ps, takes an
+       early tap on the port net, and channel 1 keeps its tap (change,
+       section 3.2). The cell and net bounds follow from it.
+     - slack read of runs r14 and r15; sign-off's hold at FF in both
+       modes on the ECO layout
+   * - P4
+     - The early tap brings channel 0's clock about 15 ps earlier, and
+       the change gave no FF hold figure from ``rd_out`` to
+       ``held_word``, which loses that much.
+     - medium
+     - The figure is given: 110.2 ps in release 1.1 and 94.3 ps in
+       release 1.2 at FF, 24.3 ps at SS (change, section 4).
+     - slack read of run r15; sign-off's hold at SS and FF
+   * - P5
+     - The change did not say whether its slacks hold the 8 ps
+       uncertainty, and gave no figure for what the tap does to the
+       other registers on the trunk leaf.
+     - medium
+     - Every slack holds the specification's uncertainty; the flow's
+       8 ps is a repair margin on top of it. Every register endpoint's
+       FF hold moves by 0.86 ps at most (change, section 3.2).
+     - hold of every endpoint read on both layouts (run r15)
+   * - P6
+     - The change said both modes give the same figures at the macro,
+       which cannot hold for setup at a 10 ns shift period.
+     - low
+     - Hold figures are the same in both modes; every setup figure is
+       9,000 ps larger in shift mode (change, section 4).
+     - slack read of both modes (run r15)
+   * - P7
+     - With 2 mW added, the SRAM power check passes any table figure,
+       and reads the addition from the configuration, not from the drop
+       run. The change called the workload's 1.97 mW a maximum, though
+       it is the mean.
+     - medium
+     - The check's purpose is stated: it guards the configuration, and
+       fails when it adds nothing or too little. That the drop run
+       counts the addition is seen in sign-off's note and its drop
+       figure. 1.97 mW is given as the mean (change, section 5.2).
+     - ``make sram-gate-sram-power-bad``; sign-off's ``ir`` check of
+       run r15 (drop figure against release 1.1's)
+   * - P8
+     - The gate delays and channel 0's hold figure could not be
+       reproduced from the derates alone.
+     - low
+     - The early and late figures carry their own slews, and channel 0
+       loses about 2.4 ps of common-path credit, since its clock leaves
+       the registers' path ahead of the root buffer (change, sections
+       3.2 and 4).
+     - slack read of run r15
+   * - P9
+     - The reset row of the clock table was one edge off: the bank's
+       reset copy is a register, so an access set up at the first edge
+       with ``rst_n`` low still gets its edge at the second.
+     - low
+     - The row gives the second edge (change, section 2.1).
+     - testbench runs ``reset`` on the release 1.2 RTL, four-state
+       reset run (both pass)
+   * - P10
+     - The setup figure of the gate's enable could not be checked, as
+       no SS arrival was given.
+     - low
+     - The SS arrivals and sign-off's slack are given (change,
+       section 4).
+     - sign-off's setup at SS (run r15)
+   * - P11
+     - The corner of the SRAM's energy and leakage was not stated, and
+       the figures that rest on them were not marked as estimates.
+     - low
+     - The view is the kit's only one, at the typical corner, and every
+       SRAM power figure is marked as an estimate (change, section 1).
+     - (documents)
+
+The reviewer also worked through back-to-back reads, a fill write after
+a read, idle, the first access after reset, reset asserted mid-cycle,
+scan shift and the boundary between the modes, the enable's hold at FF,
+the hold rule and arrival shifts, the two rejected taps, the counts of
+cells, nets and gate wrappers, and the power arithmetic of both
+releases, and found no fault there.
