@@ -285,3 +285,68 @@ Scan shift             16 chains of 790 to 793 flops, 12,654 flops, each exact  
 Starting utilization   53.08% at the floorplan, 53.05% planned                      PASS
 Final utilization      56.73%                                                       reported
 =====================  ===========================================================  =========
+
+10 Release 1.2
+==============
+
+The checks of section 9 run on the release 1.2 ECO layout with ``make
+sram-gate-own-checks``, which points them at ``build/sram_gate`` as
+section 9 does for release 1.1. Release 1.2 adds the checks below, all
+run by ``make sram-gate-signoff`` and, where they need no layout, in CI.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Check
+     - What it judges
+     - Bad input (target)
+   * - Power targets (``checks/power_targets.py``)
+     - from the idle power check's analysis at TT of the final netlist:
+       idle power of the block at most 2.0 mW, full-load power at most
+       39 mW, SRAM idle power within 5% of eight times the SRAM's
+       leakage, read from its Liberty
+     - release 1.1's group totals, which miss all three
+       (``sram-gate-power-targets-bad``)
+   * - SRAM power (``checks/sram_power.py --config``)
+     - each SRAM's figure in sign-off's instance table plus the
+       configuration's ``[power] macro_mw`` addition, at least 2 mW,
+       both printed
+     - a table of gated SRAMs under 2 mW judged without the addition,
+       and release 1.1's configuration, which adds nothing
+       (``sram-gate-sram-power-bad``)
+   * - Proof of the placed netlist (``sram-gate-lec-placed``)
+     - the netlist written after the gates are placed equals the
+       release 1.2 RTL, before the routing session may start
+     - the placed netlist with bank 0's gate enabled from the
+       ``address_enable`` register's QN net (``sram-gate-lec-bad``)
+   * - Proof of the final netlist (``sram-gate-lec-final``)
+     - the final netlist equals the release 1.2 RTL
+     - as above
+   * - Idle clocks (``sram-gate-idle-clocks``)
+     - the run of section 7 on the release 1.2 RTL, with eight gates
+       more than on release 1.1's
+     - bank 0's gate enable held at 1 (``sram-gate-idle-clocks-bad``)
+
+The proofs hold ``scan_en`` at 0, as the flow's own does, so the gates'
+test enable is not part of them. The placement script checks that each
+gate's test enable net comes from the ``scan_en`` port through buffers
+only, and sign-off's shift-mode timing times the gates with it.
+
+In run r15 the checks gave the figures below, all at TT.
+
+=====================  ===========================================================  =========
+Check                  Result, run r15 (release 1.2 ECO layout)                     Verdict
+=====================  ===========================================================  =========
+Gated flops            12,636 of 12,654 flops (99.9%)                               PASS
+Idle power             0.404 of 21.250 mW standard-cell power (1.9%), estimate      PASS
+Scan shift             16 chains of 790 to 793 flops, 12,654 flops, each exact      PASS
+Starting utilization   53.08% at the floorplan, 53.05% planned                      PASS
+Final utilization      56.73%                                                       reported
+Block idle power       1.435 mW (at most 2.0 mW), estimate                          PASS
+Block full-load power  37.132 mW (at most 39 mW), estimate                          PASS
+SRAM idle power        1.031 mW (at most 1.083 mW), estimate                        PASS
+=====================  ===========================================================  =========
+
+The gate-level idle run of the power check counted 2,030 clock gates,
+eight more than on release 1.1's netlist, and none passed a pulse.

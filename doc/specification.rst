@@ -418,12 +418,37 @@ idle, with reset released, no request offered, no sample or result in
 flight and no miss or fill outstanding, every enable is low and no
 gated clock pulses.
 
-The SRAM clock pins are fed from the register tree, ungated. An SRAM
-samples ``ce_in`` high only at an edge at which it reads the next word
-of its bank's schedule (section 3.3) or writes a fill beat (section 4.5),
-and low at every other edge. The bank address registers clear at the
-edge after one that samples ``rst_n`` low, so in reset ``ce_in`` is low
-from the second edge on.
+An SRAM samples ``ce_in`` high only at an edge at which it reads the
+next word of its bank's schedule (section 3.3) or writes a fill beat
+(section 4.5), and low at every other edge. The bank address registers
+clear at the edge after one that samples ``rst_n`` low, so in reset
+``ce_in`` is low from the second edge on.
+
+In releases 1.0 and 1.1 the SRAM clock pins are fed from the register
+tree, ungated. In release 1.2 each SRAM wrapper gates its macro's clock
+with a ``tf_clock_gate`` whose enable is ``ce_in`` and whose test enable
+is ``scan_en``. The SRAM clocks in each case are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - SRAM clock, release 1.2
+   * - functional mode, read or fill write
+     - the edge at which ``ce_in`` is high
+   * - functional mode, no access, and idle
+     - no edge
+   * - reset
+     - at most the second edge that samples ``rst_n`` low, for an
+       access set up at the first; none after it until an access
+   * - scan shift
+     - every edge
+
+The macro's read data then holds its last word between accesses. The
+read-return register loads only in the clock after a read, so no named
+register and no port sees a difference. The change and its layout are
+described in the Shire-TF release 1.2 change document.
 
 6 Modes and scan
 ================

@@ -93,8 +93,12 @@ macro's instance terminal. Every flop is an SDFH with only a QN output,
 so the ``address_enable`` register's own net carries the inverse of the
 enable. Its test enable is the net of the nearest SE pin, which the
 script traces back through buffers to the ``scan_en`` port. Fill is
-removed, the gates are legalised with every other cell locked, and
-fill is placed again.
+removed, and each added cell takes the free site nearest its target
+that no wire or via of another net crosses on M1 or M2, within 0.1 um.
+The legaliser, run with every other cell locked, must leave it there,
+and fill is placed again. The first layout, whose gates the legaliser
+placed on the nearest free site alone, had two other nets moved by the
+router round the new pins (run r14).
 
 3.2 Early tap for channel 0
 ---------------------------
@@ -144,8 +148,8 @@ Channel 0's buffer therefore takes the clock from a ``BUFx12`` of its
 own (``sram_clock_root``) on the clock port's net, beside the root
 buffer ``clkbuf_0_tex_clk``. The channel buffer's input then sees the
 clock 25 ps earlier at FF than on the trunk leaf, which gives back more
-than the gate takes, so channel 0's macros see their clock 14.7 ps
-earlier than in release 1.1 and channel 1's 10.8 ps later (FF, early
+than the gate takes, so channel 0's macros see their clock about 15 ps
+earlier than in release 1.1 and channel 1's about 11 ps later (FF, early
 arrival). Two other taps were laid out first and rejected (run r14):
 
 .. list-table::
@@ -174,8 +178,9 @@ scan paths).
 ------------------
 
 The change adds nine cells: eight gates and the tap's buffer. No cell
-moves, changes its master or is removed. The nets that the router lays
-again are the 29 below, which bound the configuration's goal.
+moves, changes its master or is removed; fill is removed and placed
+again, as in release 1.1's ECO. The change connects the 29 nets below,
+whose wires are destroyed and laid again.
 
 .. list-table::
    :header-rows: 1
@@ -195,6 +200,13 @@ again are the 29 below, which bound the configuration's goal.
        channel 0
      - 3
 
+The router may also shift a wire of another net that lies within
+spacing of a new wire, which no placement rule can rule out for the
+upper layers. The configuration's bound allows one such net for each
+gate, 29 + 8 = 37 nets. On the final layout the router shifted one via
+of one other net (``_047130_``, by 0.1 um on M5 beside macro 4's pins),
+so 30 nets are rerouted.
+
 The netlist written after placement is proved equal to the release 1.2
 RTL before the routing session starts, and the final netlist after the
 flow's final stage.
@@ -203,7 +215,7 @@ flow's final stage.
 =============
 
 The table below gives the worst slack of the macro's paths on both
-layouts in functional mode, read by the same script (run r14). In shift
+layouts in functional mode, read by the same script (runs r14 and r15). In shift
 mode the hold figures are the same, because the gate's delay is in the
 macro's clock in both modes and the read-return register's D pin keeps
 its hold check, and every setup figure is 9,000 ps larger.
@@ -218,28 +230,29 @@ its hold check, and every setup figure is 9,000 ps larger.
      - Worst macro in 1.2
    * - register to macro input, FF hold
      - 13.69 ps
-     - 9.38 ps
+     - 9.45 ps
      - 4
    * - register to macro input, SS setup
      - 390.6 ps
-     - 407.1 ps
+     - 406.9 ps
      - 4
    * - ``rd_out`` to ``held_word``, SS setup
      - 749.8 ps
-     - 735.9 ps
+     - 736.3 ps
      - 5
    * - ``rd_out`` to ``held_word``, SS hold
      - 59.4 ps
-     - 22.1 ps
+     - 24.3 ps
      - 1
    * - ``rd_out`` to ``held_word``, FF hold
      - 110.2 ps
-     - 93.3 ps
+     - 94.3 ps
      - 1
 
-Channel 0's macros keep at least 27.7 ps of FF hold at their inputs,
-and channel 1's at least 9.38 ps, above the flow's 8 ps margin. Channel
-0 gains less than the 15.7 ps by which its late clock arrival moves,
+Channel 0's macros keep at least 28.2 ps of FF hold at their inputs,
+and channel 1's at least 9.45 ps, above the flow's 8 ps margin. On the
+final layout channel 1's gates take at most 12.1 ps late at FF. Channel
+0 gains less than the 16 ps by which its late clock arrival moves,
 because its clock now leaves the registers' path ahead of the root
 buffer, which takes about 2.4 ps of common-path credit off its hold
 checks.

@@ -323,24 +323,29 @@ needs the project's clock gate models and serves ``make idle-clocks``.
 The targets below run from the repository root. ``TB_THREADS`` (2 unless
 given) caps the threads of the simulator and of the Verilator build.
 
-==========================  =====================================================
-Target                      Runs
-==========================  =====================================================
-``make sim TEST=edges``     one run in the simulator, four states (``SEED`` too)
-``make bench``              every run of ``design.json`` in the simulator
-``make bench-verilator``    every run, built with Verilator as sign-off builds it
-``make reset-x``            the four-state reset run, every flop unknown at start
-``make reset-x-bad``        the same run on a copy of the RTL without the reset
-                            of ``req_ready``, which must fail
-``make bench-faults``       one run on each of three copies of the RTL with a
-                            seeded fault (section 7.2), each of which must fail
-``make idle-clocks``        the ``idle_clocks`` run on release 1.0's RTL and on
-                            the patched RTL (``idle-clocks-rtl``,
-                            ``eco-idle-clocks``)
-``make idle-clocks-bad``    the same run on a build whose gate models do not
-                            report and on a copy of the RTL with mutant 103,
-                            each of which must fail
-==========================  =====================================================
+====================================  =====================================================
+Target                                Runs
+====================================  =====================================================
+``make sim TEST=edges``               one run in the simulator, four states (``SEED`` too)
+``make bench``                        every run of ``design.json`` in the simulator
+``make bench-verilator``              every run, built with Verilator as sign-off builds it
+``make reset-x``                      the four-state reset run, every flop unknown at start
+``make reset-x-bad``                  the same run on a copy of the RTL without the reset
+                                      of ``req_ready``, which must fail
+``make bench-faults``                 one run on each of three copies of the RTL with a
+                                      seeded fault (section 7.2), each of which must fail
+``make idle-clocks``                  the ``idle_clocks`` run on release 1.0's RTL and on
+                                      the patched RTL (``idle-clocks-rtl``,
+                                      ``eco-idle-clocks``)
+``make idle-clocks-bad``              the same run on a build whose gate models do not
+                                      report and on a copy of the RTL with mutant 103,
+                                      each of which must fail
+``make sram-gate-bench``              every run on the release 1.2 RTL (section 9)
+``make sram-gate-idle-clocks``        the idle clock check on the release 1.2 RTL,
+                                      counting eight gates more than on release 1.1's
+``make sram-gate-idle-clocks-bad``    the same on a copy with bank 0's SRAM gate
+                                      enable held at 1, which must fail
+====================================  =====================================================
 
 ``make reset-x-bad`` copies the RTL to ``build/tb/reset_x_bad/``, removes
 ``rst_n`` from the ``req_ready`` register of the copy and runs
@@ -740,3 +745,52 @@ run sign-off's draw on the patched RTL with this bench (``make
 eco-signoff-bench``, in CI), with the same survivors 103 and 113 as
 release 1.0 (section 7.2). ``make eco-idle-clocks`` runs the idle clock
 check on the patched RTL.
+
+9 SRAM clock gating
+===================
+
+Release 1.2 changes no run and no file of the testbench. Its design
+description (``eco/sram_gate/design.json``) lists the twelve runs of
+release 1.1's, on the release 1.2 RTL under ``build/sram_gate/src``
+with release 1.1's patched testbench. ``make sram-gate-bench`` runs them
+in the simulator, and the configuration's ``bench``, ``coverage`` and
+``mutants`` checks run sign-off's draw on them (``make
+sram-gate-signoff-bench``, in CI).
+
+The SRAM model passes every clock edge that it sees to the schedule
+monitor, which drops those with ``ce_in`` low, so the monitor sees the
+same accesses with gated and free clocks. The gated clock therefore
+shows itself in three places: a gate that closes
+on an access edge loses the read or the fill write, which the result
+and schedule checks catch; a gate that passes an idle edge is seen only
+by the idle clock check; and the macro's read data, which now holds its
+last word, is read only in the clock after a read.
+
+The runs below were made on the release 1.2 RTL on commit 4d052a2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Run
+     - Result
+   * - every run of the design description, simulator
+     - all 12 pass
+   * - sign-off's ``bench``, ``coverage`` and ``mutants``
+     - pass; lines 517 of 517, branches 251 of 257 (97.7%); all
+       modules 30 of 30, control 18 of 20 (90%), survivors 103 and 113
+   * - ``make sram-gate-idle-clocks``
+     - 37 gates pass no pulse in 2,000 idle clocks, 29 on release 1.1's
+       RTL, so the eight SRAM gates are seen
+   * - ``make sram-gate-idle-clocks-bad``, bank 0's gate enable held at 1
+     - fails: ``clock pulses passed 37 gates in 2000 idle clocks, the
+       first at ...channel[0].u_sram.clock_gate``
+   * - ``make sram-gate-reset-x``
+     - passes: no control output unknown after reset
+
+Sign-off's draw is the same as release 1.1's, and no drawn mutant lies
+in the new gate, so 103 and 113 are answered in section 7.2 and no test
+was added for them. A mutant that held an SRAM gate's enable at 1 would
+change no port and no named register, as 103 does, and is caught by the
+idle clock check only (the bad input above). One that held it at 0
+would lose every read and fill, which every run catches.
