@@ -301,8 +301,9 @@ change document.
      - The setup figure of the gate's enable could not be checked, as
        no SS arrival was given.
      - low
-     - The SS arrivals and sign-off's slack are given (change,
-       section 4).
+     - The SS arrivals and sign-off's slack are given: at least
+       400 ps of setup at SS, against the plan's estimate of about
+       700 ps, and 146 ps of hold at FF (change, section 4).
      - sign-off's setup at SS (run r15)
    * - P11
      - The corner of the SRAM's energy and leakage was not stated, and

@@ -262,7 +262,10 @@ latency (156 to 181 ps at FF) plus the register's clock to QN and the
 inverter to ``ce_in``, and reaches the gates at 224 to 304 ps at FF.
 It is checked at the gate's clock, which arrives at 64 to 74 ps on
 channel 0 and 90 to 104 ps on channel 1, so its hold slack is over
-100 ps and its setup slack at SS about 700 ps. The
+100 ps. At SS the enable travels the same path at about 1.7 times the
+delay, and the gate's clock arrives at 110 to 150 ps, one period later
+for setup. Sign-off's timing of the ECO layout gives the gates' enables
+at least 400 ps of setup at SS and 146 ps of hold at FF (run r15). The
 gate's test enable is held by case analysis in each mode. In scan shift
 the gate is open but its delay stays in the macro's clock path, so the
 macro's pins are timed with it in both modes. Every slack is read again

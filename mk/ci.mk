@@ -9,7 +9,9 @@ SIGNOFF_ARGS   ?=
 
 .PHONY: ci signoff-bench signoff-early
 
-# Function, then the layout through placement and its checks
+# Function, then the layout through placement and its checks. Release
+# 1.1's function checks (eco-signoff-bench) run in make signoff only,
+# inside its configuration's whole sign-off, to keep CI near 20 minutes.
 CI_STEPS = model=model-test \
            lint=lint \
            unit=unit \
@@ -33,7 +35,6 @@ CI_STEPS = model=model-test \
            equivalence=lec \
            early=signoff-early \
            eco_model=eco-model-test \
-           eco_bench=eco-signoff-bench \
            eco_bench_faults=eco-bench-faults \
            sram_gate_bench=sram-gate-signoff-bench \
            sram_gate_reset_x=sram-gate-reset-x \

@@ -39,3 +39,23 @@ shire_tf_eco,setup_slack_ns,0.027853
 shire_tf_eco,synth_cells,47339
 shire_tf_eco,timed_endpoints,55958
 shire_tf_eco,wire_length_um,460333
+shire_tf_sram_gate,bench_clocks_per_sample,5.135
+shire_tf_sram_gate,bench_idle_end_ns,12832
+shire_tf_sram_gate,bench_idle_start_ns,10832
+shire_tf_sram_gate,bench_latency_clocks,24
+shire_tf_sram_gate,bench_load_end_ns,10832
+shire_tf_sram_gate,bench_load_start_ns,24
+shire_tf_sram_gate,bench_workload_misses,16
+shire_tf_sram_gate,bench_workload_samples,2104
+shire_tf_sram_gate,cell_area_um2,9808.86
+shire_tf_sram_gate,core_area_um2,27191.1
+shire_tf_sram_gate,die_area_um2,28665.4
+shire_tf_sram_gate,excepted_endpoints,0
+shire_tf_sram_gate,exceptions,2
+shire_tf_sram_gate,hold_slack_ns,0.00448
+shire_tf_sram_gate,period_ns,1
+shire_tf_sram_gate,power_mw,52.9102
+shire_tf_sram_gate,setup_slack_ns,0.027849
+shire_tf_sram_gate,synth_cells,47203
+shire_tf_sram_gate,timed_endpoints,55974
+shire_tf_sram_gate,wire_length_um,460513
