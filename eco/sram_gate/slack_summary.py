@@ -13,6 +13,9 @@ parser = argparse.ArgumentParser()
 parser.add_argument("tables", nargs="+", help="tables written by slack_read.tcl")
 parser.add_argument("--margin-ps", type=float, action="append", default=[],
                     help="also count the inputs whose hold slack lies below this")
+parser.add_argument("--table", help="write the FF hold of every input and the SS setup from every "
+                                    "read-data pin, both modes side by side, to this file")
+parser.add_argument("--source", default="", help="layout named in the table's header")
 args = parser.parse_args()
 
 rows = collections.defaultdict(list)
@@ -62,3 +65,24 @@ for (mode, corner), entries in sorted(arrivals.items()):
     for check, pin, early, late in entries:
         label = "clock arrival" if check == "arrival" else "gate delay"
         print(f"{mode} {corner} {label:13s} {early:8.2f} {late:8.2f} ps  {pin}")
+
+# Both modes side by side, for the run record
+if args.table:
+    slack = collections.defaultdict(dict)
+    for (mode, corner, side, check), entries in rows.items():
+        for value, pin, other, group in entries:
+            slack[(corner, check, side, pin)][mode] = (value, other)
+    wanted = (("FF", "hold", "inputs"), ("SS", "setup", "rd_out"))
+    with open(args.table, "w") as table:
+        table.write(f"# Written by eco/sram_gate/slack_summary.py --table from the slack read of {args.source}.\n")
+        table.write("# Slack in ps, with the constraints' uncertainty and derates.\n")
+        table.write("# check\tpin\tfunc\tshift\tother_end\n")
+        for corner, check, side in wanted:
+            keys = sorted(key for key in slack if key[:3] == (corner, check, side))
+            for key in keys:
+                modes = slack[key]
+                if set(modes) != {"func", "shift"}:
+                    sys.exit(f"slack_summary: {key[3]} is not read in both modes")
+                table.write(f"{corner} {check}\t{key[3]}\t{modes['func'][0]:.2f}\t{modes['shift'][0]:.2f}\t"
+                            f"{modes['func'][1]}\n")
+

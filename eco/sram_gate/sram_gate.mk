@@ -128,7 +128,8 @@ define sram_slack_read
 	        || { tail -20 $(2)/$${mode}_$$corner.log; exit 1; }; \
 	    grep -h '^slack_read:' $(2)/$${mode}_$$corner.log; \
 	done; done
-	python3 eco/sram_gate/slack_summary.py $(2)/*.tsv
+	python3 eco/sram_gate/slack_summary.py $(foreach mode,func shift,$(foreach corner,FF SS,$(2)/$(mode)_$(corner).tsv)) \
+	    --table $(2)/table.txt --source "$(1)"
 endef
 
 # Release 1.1's final layout, read before the ECO script places anything
