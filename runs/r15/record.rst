@@ -67,7 +67,7 @@ Hold at FF, SRAM inputs        +12.9 ps        +10.0 ps
 Gate enables, setup at SS      (none)          +400 ps
 Gate enables, hold at FF       (none)          +146 ps
 Drop, VDD and VSS              1.44%           1.80% and 1.19%
-Sign-off power                 44.1 mW         52.9 mW (16 mW added)
+Sign-off power                 43.7 mW         52.9 mW (16 mW added)
 Cells                          55,169          55,178
 =============================  ==============  ==============
 
