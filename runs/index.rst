@@ -173,6 +173,29 @@ area after the stage, without the SRAMs.
      - not read (incremental)
      - 0
      - 9,806
+   * - r14
+     - 1615c5f
+     - release 1.2: slack read of release 1.1, three taps for the SRAM
+       gates, whole sign-off of the kept one (FAIL: 31 nets rerouted
+       over a bound of 29, no record row)
+     - 55,178
+     - +27.9
+     - 0
+     - +4.1
+     - not read (incremental)
+     - 0
+     - 9,809
+   * - r15
+     - 2c1172a
+     - release 1.2 ECO layout, gates on sites clear of other nets' M1
+       and M2 wires; whole sign-off recorded (SIGNOFF PASS)
+     - 55,178
+     - +27.8
+     - 0
+     - +4.5
+     - not read (incremental)
+     - 0
+     - 9,809
 
 From r03 on, WNS and hold are the sign-off figures on the extracted
 layout, with the propagated tree. Overflow counts the tracks over the
