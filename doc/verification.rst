@@ -766,7 +766,8 @@ and schedule checks catch; a gate that passes an idle edge is seen only
 by the idle clock check; and the macro's read data, which now holds its
 last word, is read only in the clock after a read.
 
-The runs below were made on the release 1.2 RTL on commit 4d052a2.
+The runs below were made on the release 1.2 RTL of commit 1615c5f,
+which later commits leave unchanged.
 
 .. list-table::
    :header-rows: 1
