@@ -114,5 +114,23 @@ FF hold and every read-data pin's SS setup in both modes, and
 6 Not checked here
 ==================
 
-Sign-off's DRC ran its default draw of 59 windows only. This run used
-the working build folder, not a fresh clone; the release run is r16.
+Sign-off's DRC runs its deck on 59 of the die's 294 windows. The
+default draw covered one of the five windows that hold the nine added
+cells. Two more draws on this layout, ``signoff run
+signoff/shire_tf_sram_gate.toml --only drc --seed 6`` and ``--seed 11``
+(each with its own ``--out``, 12 minutes each), both passed, and with
+the default draw they cover 128 windows, all five of the added cells
+(``scripts/drc_windows.py``). The seeds were chosen because they drew
+those windows on release 1.0's layout. The rerouted wires outside those
+windows, such as the clock port net's branch to the tap buffer, were
+not in any draw.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 743 s      (seed 6)
+   PASS  drc          3 of 3 items passed, 721 s      (seed 11)
+   windows covered: 128 of 294
+   added logic cells in a covered window: 9 of 9
+
+This run used the working build folder, not a fresh clone; the release
+run is r16.
