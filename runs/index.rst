@@ -196,6 +196,18 @@ area after the stage, without the SRAMs.
      - not read (incremental)
      - 0
      - 9,809
+   * - r16
+     - 0e8317a
+     - release 1.2: all three whole sign-offs with the release bars,
+       every own check, views of the three releases; layouts byte-equal
+       to r13 and r15
+     - 55,178
+     - +27.8
+     - 0
+     - +4.5
+     - not read (incremental)
+     - 0
+     - 9,809
 
 From r03 on, WNS and hold are the sign-off figures on the extracted
 layout, with the propagated tree. Overflow counts the tracks over the
