@@ -7,6 +7,9 @@ FLOW_BUILD   := $(BUILD)/shire_tf
 SUMS         := $(FLOW_BUILD)/sums
 RTL_LIST     ?= rtl/files.f
 FLOW_OUTLINE ?= flow/outline.mk
+FLOW_CONFIG  ?= flow/config.mk
+# Hook scripts of a configuration other than flow/config.mk's
+FLOW_CTS_EXTRA ?=
 RTL_FILES     = $(shell sed -e 's://.*::' -e 's:\#.*::' -e '/^[+-]/d' $(RTL_LIST) 2>/dev/null)
 
 # Cells that layout may not add. DFFHQx4 has no scan twin, and the
@@ -39,19 +42,19 @@ endef
 
 SYNTH_INPUTS     = $(RTL_LIST) $(RTL_FILES) constraints/func.sdc tools/synth.tcl flow/hierarchy.py
 FLOORPLAN_INPUTS = $(FLOW_BUILD)/synth/shire_tf.v $(FLOW_BUILD)/synth/hierarchy.tsv constraints/func.sdc \
-                   flow/config.mk $(FLOW_OUTLINE) flow/floorplan_setup.tcl flow/pins.tcl flow/scan_swap.tcl \
+                   $(FLOW_CONFIG) $(FLOW_OUTLINE) flow/floorplan_setup.tcl flow/pins.tcl flow/scan_swap.tcl \
                    flow/macros.tcl flow/pdn.tcl flow/pdn_check.tcl
 PLACE_INPUTS     = $(FLOW_BUILD)/floorplan.odb $(FLOW_BUILD)/floorplan.sdc $(FLOW_BUILD)/synth/hierarchy.tsv \
-                   flow/config.mk flow/regions.tcl flow/regions_release.tcl flow/scan_stitch.tcl \
+                   $(FLOW_CONFIG) flow/regions.tcl flow/regions_release.tcl flow/scan_stitch.tcl \
                    flow/place_repair.tcl flow/place_report.tcl
 
-CTS_INPUTS       = $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/place.sdc constraints/func.sdc flow/config.mk \
-                   flow/cts_setup.tcl flow/sram_clock_attach.tcl flow/stage_report.tcl
-GRT_INPUTS       = $(FLOW_BUILD)/cts.odb $(FLOW_BUILD)/cts.sdc flow/config.mk flow/grt_setup.tcl \
+CTS_INPUTS       = $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/place.sdc constraints/func.sdc $(FLOW_CONFIG) \
+                   flow/cts_setup.tcl flow/sram_clock_attach.tcl flow/stage_report.tcl $(FLOW_CTS_EXTRA)
+GRT_INPUTS       = $(FLOW_BUILD)/cts.odb $(FLOW_BUILD)/cts.sdc $(FLOW_CONFIG) flow/grt_setup.tcl \
                    flow/grt_repair.tcl flow/stage_report.tcl
-ROUTE_INPUTS     = $(FLOW_BUILD)/grt.odb $(FLOW_BUILD)/grt.sdc flow/config.mk flow/route_setup.tcl \
+ROUTE_INPUTS     = $(FLOW_BUILD)/grt.odb $(FLOW_BUILD)/grt.sdc $(FLOW_CONFIG) flow/route_setup.tcl \
                    flow/route_report.tcl
-FINAL_INPUTS     = $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/route.sdc flow/config.mk flow/top_layer_rc.tcl \
+FINAL_INPUTS     = $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/route.sdc $(FLOW_CONFIG) flow/top_layer_rc.tcl \
                    flow/final_report.tcl flow/stage_report.tcl
 
 $(eval $(call stamp,synth,$(SYNTH_INPUTS)))
