@@ -42,7 +42,7 @@ HOLD_REPAIR_ARGS = -hold_missed_only
 # Synthesis is not the flow's own, so its two results are marked as
 # never to be remade, and each stage is started by its do- target.
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-    DESIGN_CONFIG=$(abspath flow/config.mk) \
+    DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
     WORK_HOME=$(ORFS_WORK) \
     OPENROAD_EXE=$(shell command -v $(PNR)) \
     NUM_CORES=$(THREADS) \
