@@ -29,13 +29,14 @@ report_parasitic_annotation
 sta::redirect_file_end
 
 # --------------------------------------------------------------------
-# Cells, their groups and their loads
+# Cells, their groups, kinds and loads
 # --------------------------------------------------------------------
 
 # Groups in the order that report_power tests them: SRAMs, then cells
 # whose every output is in the clock network (buffers, inverters and
 # clock gates of the tree), then cells with a register or latch.
 set cells {}
+set pins {}
 set table [open $out/cells.tsv w]
 foreach cell [get_cells *] {
     set master [get_lib_cells -quiet -of_objects $cell]
@@ -61,6 +62,35 @@ foreach cell [get_cells *] {
         set group logic
     }
 
+    if {[get_property $cell is_clock_gate]} {
+        set kind gate
+    } elseif {[get_property $cell is_buffer]} {
+        set kind buffer
+    } elseif {[get_property $cell is_inverter]} {
+        set kind inverter
+    } else {
+        set kind other
+    }
+
+    # Pins whose activity the clock tree tables need
+    if {$group eq "clock" || $group eq "register"} {
+        foreach pin [get_pins -of_objects $cell] {
+            set direction [get_property $pin direction]
+            set port [get_property $pin liberty_port]
+            set clock [expr {[get_property $port is_clock] || [get_property $port is_register_clock]}]
+            if {$direction ni {input output} || ($group eq "register" && !$clock && $direction ne "output")} {
+                continue
+            }
+            set net [get_nets -quiet -of_objects $pin]
+            set load 0
+            if {$net ne ""} {
+                set load [get_property $net capacitance]
+            }
+            lappend pins [list $pin [get_full_name $cell] [get_property $pin name] $direction $clock \
+                              [get_property $port capacitance] $load]
+        }
+    }
+
     set loads {}
     foreach pin $outputs {
         set net [get_nets -quiet -of_objects $pin]
@@ -75,7 +105,7 @@ foreach cell [get_cells *] {
             lappend loads [get_full_name $load]
         }
     }
-    puts $table [join [list [get_full_name $cell] [get_name $master] $group [join [lsort -unique $loads] " "]] "\t"]
+    puts $table [join [list [get_full_name $cell] [get_name $master] $group $kind [join [lsort -unique $loads] " "]] "\t"]
 }
 close $table
 puts "cells with power models: [llength $cells]"
@@ -92,4 +122,13 @@ foreach {window saif} $::env(POWER_WINDOWS) {
     report_power
     report_power -digits 6 -format json > $out/$window.groups.json
     report_power -instances $cells -digits 6 -format json > $out/$window.instances.json
+
+    # Pin activity of the clock tree and the registers
+    set table [open $out/$window.pins.tsv w]
+    foreach row $pins {
+        lassign $row pin cell name direction clock capacitance load
+        lassign [get_property $pin activity] density duty origin
+        puts $table [join [list $cell $name $direction $clock $capacitance $load $density $origin] "\t"]
+    }
+    close $table
 }

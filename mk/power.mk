@@ -90,7 +90,8 @@ $(POWER_WINDOWS) &: $(POWER_INPUTS) $(POWER_BENCH)
 # ====================================================================
 
 POWER_TOOL = $(addprefix $(POWER_WORK)/tool/,cells.tsv parasitics.txt \
-                 $(foreach window,full idle,$(window).groups.json $(window).instances.json $(window).annotation.txt))
+                 $(foreach window,full idle,$(window).groups.json $(window).instances.json $(window).annotation.txt \
+                     $(window).pins.tsv))
 
 $(POWER_TOOL) &: $(POWER_INPUTS) $(POWER_WINDOWS) $(POWER_SDC) checks/power_report.tcl
 	@rm -rf $(POWER_WORK)/tool
@@ -121,7 +122,8 @@ $(POWER_VIEWS)/shire_tf_power_%.rpt: $(POWER_TOOL) $(POWER_WINDOWS) checks/power
 	    --workload $(POWER_WORK)/activity/workload.log --groups $(POWER_WORK)/tool/$*.groups.json \
 	    --instances $(POWER_WORK)/tool/$*.instances.json --annotation $(POWER_WORK)/tool/$*.annotation.txt \
 	    --parasitics $(POWER_WORK)/tool/parasitics.txt --cells $(POWER_WORK)/tool/cells.tsv \
-	    --hierarchy $(POWER_WORK)/in/hierarchy.tsv $(addprefix --layout ,$(POWER_LAYOUT)) \
+	    --hierarchy $(POWER_WORK)/in/hierarchy.tsv --pins $(POWER_WORK)/tool/$*.pins.tsv \
+	    $(addprefix --layout ,$(POWER_LAYOUT)) \
 	    $(if $(POWER_RUN),--run $(POWER_RUN)) -o $@
 
 # ====================================================================
@@ -132,24 +134,28 @@ $(POWER_VIEWS)/shire_tf_power_%.rpt: $(POWER_TOOL) $(POWER_WINDOWS) checks/power
 # made of it must be refused with its own line.
 POWER_BAD = tests/cases/power_reports_bad
 
-# $(1): window, $(2): groups, $(3): instances, $(4): annotation, $(5): cells
+# $(1): window, $(2): groups, $(3): instances, $(4): annotation, $(5): cells, $(6): pins
 power_bad_report = python3 checks/power_report.py --window $(1) --title $(1) \
     --start-figure $(power_window_$(1))_start_ns --end-figure $(power_window_$(1))_end_ns \
     --workload $(POWER_BAD)/workload.log --groups $(POWER_BAD)/$(2) --instances $(POWER_BAD)/$(3) \
     --annotation $(POWER_BAD)/$(4) --parasitics $(POWER_BAD)/parasitics.txt --cells $(POWER_BAD)/$(5) \
-    --hierarchy $(POWER_BAD)/hierarchy.tsv -o $(POWER_WORK)/bad/$(1).rpt
+    --hierarchy $(POWER_BAD)/hierarchy.tsv --pins $(POWER_BAD)/$(6) -o $(POWER_WORK)/bad/$(1).rpt
 
 power-reports-bad:
 	@mkdir -p $(POWER_WORK)/bad
-	@$(call power_bad_report,full,full.groups.json,full.instances.json,full.annotation.txt,cells.tsv) \
+	@$(call power_bad_report,full,full.groups.json,full.instances.json,full.annotation.txt,cells.tsv,full.pins.tsv) \
 	    > $(POWER_WORK)/bad/base.log 2>&1 \
 	    || { cat $(POWER_WORK)/bad/base.log; echo "power-reports-bad: the consistent case did not pass"; exit 1; }
 	$(call refuse,power_reports_missing,^FAIL  power report idle: .*idle\.instances\.json is missing, \
-	    $(call power_bad_report,idle,idle.groups.json,idle.instances.json,idle.annotation.txt,cells.tsv))
+	    $(call power_bad_report,idle,idle.groups.json,idle.instances.json,idle.annotation.txt,cells.tsv,idle.pins.tsv))
 	$(call refuse,power_reports_annotation,^FAIL  power report full: no annotation counts, \
-	    $(call power_bad_report,full,full.groups.json,full.instances.json,garbled.annotation.txt,cells.tsv))
+	    $(call power_bad_report,full,full.groups.json,full.instances.json,garbled.annotation.txt,cells.tsv,full.pins.tsv))
 	$(call refuse,power_reports_total,^FAIL  power report full: internal power of the groups adds up, \
-	    $(call power_bad_report,full,total.groups.json,full.instances.json,full.annotation.txt,cells.tsv))
+	    $(call power_bad_report,full,total.groups.json,full.instances.json,full.annotation.txt,cells.tsv,full.pins.tsv))
 	$(call refuse,power_reports_cells,^FAIL  power report full: Registers: internal power of its cells, \
-	    $(call power_bad_report,full,full.groups.json,full.instances.json,full.annotation.txt,gate.cells.tsv))
+	    $(call power_bad_report,full,full.groups.json,full.instances.json,full.annotation.txt,gate.cells.tsv,full.pins.tsv))
+	$(call refuse,power_reports_gate_activity,^FAIL  power report full: clockgate\$$_1/GCLK has no activity of the window, \
+	    $(call power_bad_report,full,full.groups.json,full.instances.json,full.annotation.txt,cells.tsv,nogate.pins.tsv))
+	$(call refuse,power_reports_gate_opens,^FAIL  power report full: u_request\.queue_gate\.gate opens on 120 clock toggles of the 80, \
+	    $(call power_bad_report,full,full.groups.json,full.instances.json,full.annotation.txt,cells.tsv,opens.pins.tsv))
 	@echo "power-reports-bad: every fault refused"

@@ -208,6 +208,17 @@ area after the stage, without the SRAMs.
      - not read (incremental)
      - 0
      - 9,809
+   * - r17
+     - 0e8317a
+     - release 1.2 power reports on the final layout of r16, clock tree
+       by part, gate open fractions and register clocking (no layout)
+     - 55,178
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 From r03 on, WNS and hold are the sign-off figures on the extracted
 layout, with the propagated tree. Overflow counts the tracks over the
