@@ -138,17 +138,18 @@ endef
 
 # The checker refuses paths through links and inputs in its own
 # folder, so it runs in the real build folder with its inputs in in/.
-LEC_DIR = $(FLOW_BUILD)/lec
+LEC_DIR     ?= $(FLOW_BUILD)/lec
+LEC_NETLIST ?= $(FLOW_BUILD)/place.v
 comma  := ,
 space  := $(subst ,, )
 
 .PHONY: lec
-lec: $(FLOW_BUILD)/place.v $(FLOW_BUILD)/synth/shire_tf.v
+lec: $(LEC_NETLIST) $(FLOW_BUILD)/synth/shire_tf.v
 	rm -rf $(LEC_DIR)
 	mkdir -p $(LEC_DIR)/in
 	$(SYNTH) ref --top shire_tf $(addprefix --lib ,$(SS_LIBS)) --remove-port scan_out \
 	    --findings $(LEC_DIR)/in/ref.found -o $(LEC_DIR)/in/ref.v $(RTL_FILES)
-	python3 tools/remove_ports.py scan_out $(FLOW_BUILD)/place.v -o $(LEC_DIR)/in/net.v
+	python3 tools/remove_ports.py scan_out $(LEC_NETLIST) -o $(LEC_DIR)/in/net.v
 	cp -r $(FLOW_BUILD)/synth/stages $(LEC_DIR)/in/stages
 	cp -r $(FLOW_BUILD)/synth/hints $(LEC_DIR)/in/hints
 	{ echo "input_paths:"; \
