@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ====================================================================
 # power_targets.py
-# Release 1.2 power targets at TT
+# Block, SRAM and clock tree power targets at TT
 # ====================================================================
 
 import argparse
@@ -41,6 +41,9 @@ def main():
     parser.add_argument("--idle-max-mw", type=float, default=2.0)
     parser.add_argument("--load-max-mw", type=float, default=39.0)
     parser.add_argument("--sram-idle-pct", type=float, default=5.0)
+    parser.add_argument("--clock-max-mw", type=float, help="clock tree at full load")
+    parser.add_argument("--standard-max-mw", type=float, help="standard cells at full load")
+    parser.add_argument("--release", default="1.2", help="release whose targets these are")
     args = parser.parse_args()
 
     load = read_report(args.load)
@@ -54,6 +57,11 @@ def main():
         ("SRAM idle power", 1e3 * idle["Macro"]["total"], sram_idle_max,
          f"within {args.sram_idle_pct:g}% of {args.srams} x leakage, {leakage_mw:.3f} mW, so at most"),
     )
+    if args.clock_max_mw is not None:
+        figures += (("clock tree at full load", 1e3 * load["Clock"]["total"], args.clock_max_mw, "at most"),)
+    if args.standard_max_mw is not None:
+        standard = sum(load[group]["total"] for group in ("Sequential", "Combinational", "Clock"))
+        figures += (("standard cells at full load", 1e3 * standard, args.standard_max_mw, "at most"),)
     failures = 0
     for name, value, limit, rule in figures:
         verdict = "PASS" if value <= limit else "FAIL"
@@ -62,7 +70,7 @@ def main():
     if failures:
         print(f"FAILED: power targets, {failures} of {len(figures)} missed")
         sys.exit(1)
-    print("PASSED: release 1.2 power targets at TT")
+    print(f"PASSED: release {args.release} power targets at TT")
 
 
 if __name__ == "__main__":

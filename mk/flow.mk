@@ -10,6 +10,8 @@ FLOW_OUTLINE ?= flow/outline.mk
 FLOW_CONFIG  ?= flow/config.mk
 # Hook scripts of a configuration other than flow/config.mk's
 FLOW_CTS_EXTRA ?=
+FLOW_GRT_EXTRA ?=
+FLOW_ROUTE_EXTRA ?=
 RTL_FILES     = $(shell sed -e 's://.*::' -e 's:\#.*::' -e '/^[+-]/d' $(RTL_LIST) 2>/dev/null)
 
 # Cells that layout may not add. DFFHQx4 has no scan twin, and the
@@ -51,9 +53,9 @@ PLACE_INPUTS     = $(FLOW_BUILD)/floorplan.odb $(FLOW_BUILD)/floorplan.sdc $(FLO
 CTS_INPUTS       = $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/place.sdc constraints/func.sdc $(FLOW_CONFIG) \
                    flow/cts_setup.tcl flow/sram_clock_attach.tcl flow/stage_report.tcl $(FLOW_CTS_EXTRA)
 GRT_INPUTS       = $(FLOW_BUILD)/cts.odb $(FLOW_BUILD)/cts.sdc $(FLOW_CONFIG) flow/grt_setup.tcl \
-                   flow/grt_repair.tcl flow/stage_report.tcl
+                   flow/grt_repair.tcl flow/stage_report.tcl $(FLOW_GRT_EXTRA)
 ROUTE_INPUTS     = $(FLOW_BUILD)/grt.odb $(FLOW_BUILD)/grt.sdc $(FLOW_CONFIG) flow/route_setup.tcl \
-                   flow/route_report.tcl
+                   flow/route_report.tcl $(FLOW_ROUTE_EXTRA)
 FINAL_INPUTS     = $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/route.sdc $(FLOW_CONFIG) flow/top_layer_rc.tcl \
                    flow/final_report.tcl flow/stage_report.tcl
 
