@@ -90,7 +90,7 @@ foreach inst $slow {
     $buffer setPlacementStatus PLACED
     [$buffer findITerm VDD] connect [$block findNet VDD]
     [$buffer findITerm VSS] connect [$block findNet VSS]
-    set net [odb::dbNet_create $block "[$inst getName]_far"]
+    set net [odb::dbNet_create $block "[$inst getName]_far_clock"]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $gated
     [$buffer findITerm Y] connect $net
