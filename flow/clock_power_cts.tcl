@@ -32,7 +32,8 @@ utl::info FLW 861 "$sram_gates SRAM clock gates taken off the clock net"
 # Each inferred gate drives its flops directly, with no buffer behind
 # it, so the buffer's internal power and input pin are saved on every
 # clock that the gate passes. The gate is moved to the middle of its
-# flops and sized to its load.
+# flops and sized to its load. The tree builder is told which gates are
+# leaves by the tool's own hook (tools/clock_power_cts.tcl).
 set leaves {}
 foreach inst [$block getInsts] {
     if {![string match "ICG*" [[$inst getMaster] getName]] || ![string match "clockgate*" [$inst getName]]} continue
@@ -52,7 +53,7 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 
-set_cts_config -leaf_gates [get_cells $leaves]
+set ::leaf_gates $leaves
 utl::info FLW 862 "[llength $leaves] inferred gates as leaves of the tree"
 
 # --------------------------------------------------------------------

@@ -12,6 +12,10 @@ SIGNOFF_ARGS   ?=
 # Function, then the layout through placement and its checks. Release
 # 1.1's function checks (eco-signoff-bench) run in make signoff only,
 # inside its configuration's whole sign-off, to keep CI near 20 minutes.
+# Releases 1.2 and 1.3 share their RTL, so release 1.3's function checks
+# and its flow through placement, with the placed netlist's proof, stand
+# for both here; release 1.2's (sram-gate-signoff-bench) run in make
+# signoff.
 CI_STEPS = model=model-test \
            lint=lint \
            unit=unit \
@@ -36,12 +40,16 @@ CI_STEPS = model=model-test \
            early=signoff-early \
            eco_model=eco-model-test \
            eco_bench_faults=eco-bench-faults \
-           sram_gate_bench=sram-gate-signoff-bench \
+           clock_power_bench=clock-power-signoff-bench \
            sram_gate_reset_x=sram-gate-reset-x \
            sram_gate_idle_clocks=sram-gate-idle-clocks \
            sram_gate_idle_clocks_bad_input=sram-gate-idle-clocks-bad \
            sram_gate_sram_power_bad_input=sram-gate-sram-power-bad \
-           sram_gate_power_targets_bad_input=sram-gate-power-targets-bad
+           sram_gate_power_targets_bad_input=sram-gate-power-targets-bad \
+           clock_power_place=clock-power-place \
+           clock_power_equivalence=clock-power-lec-placed \
+           clock_power_power_targets_bad_input=clock-power-power-targets-bad \
+           clock_power_arrival_bad_input=clock-power-arrival-bad
 
 ci:
 	bash scripts/ci_steps.sh $(CI_STEPS)
@@ -67,7 +75,8 @@ signoff-early: $(BUILD)/shire_tf/place.def
 # even when the command fails so that every miss is seen in one pass.
 # Release 1.0 comes first, then the release 1.1 ECO on its final
 # database (eco/eco.mk), then the release 1.2 ECO on release 1.1's
-# (eco/sram_gate/sram_gate.mk).
+# (eco/sram_gate/sram_gate.mk), then the release 1.3 respin
+# (mk/clock_power.mk).
 .PHONY: signoff sram-power sram-power-bad
 
 signoff: final
@@ -78,6 +87,7 @@ signoff: final
 	$(MAKE) --no-print-directory idle-clocks-rtl || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	$(MAKE) --no-print-directory sram-gate-signoff || status=1; \
+	$(MAKE) --no-print-directory clock-power-signoff || status=1; \
 	exit $$status
 
 sram-power:

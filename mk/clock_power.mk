@@ -6,20 +6,26 @@
 # The respin runs the stages of mk/flow.mk in a build folder of its own,
 # on release 1.2's patched sources (eco/sram_gate/sram_gate.mk), with
 # the flow settings of flow/clock_power.mk.
-CP_BUILD    := $(BUILD)/clock_power
-CP_CONFIG    = flow/clock_power.mk
-CP_CTS_HOOKS = flow/clock_power_cts.tcl flow/clock_power_attach.tcl
-CP_GRT_HOOKS   = flow/clock_power_grt.tcl
-CP_ROUTE_HOOKS = flow/clock_power_route.tcl
-CP_FLOW      = $(MAKE) --no-print-directory FLOW_BUILD=$(CP_BUILD) RTL_LIST=$(SG_SRC)/rtl/files.f \
-               FLOW_CONFIG=$(CP_CONFIG) FLOW_CTS_EXTRA='$(CP_CTS_HOOKS)' \
-               FLOW_GRT_EXTRA='$(CP_GRT_HOOKS)' FLOW_ROUTE_EXTRA='$(CP_ROUTE_HOOKS)'
+CP_BUILD       := $(BUILD)/clock_power
+CP_CONFIG       = flow/clock_power.mk
+CP_CTS_HOOKS    = flow/clock_power_cts.tcl tools/clock_power_cts.tcl flow/clock_power_attach.tcl
+CP_GRT_HOOKS    = flow/clock_power_grt.tcl
+CP_ROUTE_HOOKS  = tools/clock_power_route.tcl
+
+# Pins are copied from release 1.0's placed DEF, whose pins every later
+# release keeps.
+CP_PIN_SOURCE  := $(BUILD)/shire_tf/place.def
+
+CP_FLOW = $(MAKE) --no-print-directory FLOW_BUILD=$(CP_BUILD) RTL_LIST=$(SG_SRC)/rtl/files.f \
+          FLOW_CONFIG=$(CP_CONFIG) FLOW_CTS_EXTRA='$(CP_CTS_HOOKS)' \
+          FLOW_GRT_EXTRA='$(CP_GRT_HOOKS)' FLOW_ROUTE_EXTRA='$(CP_ROUTE_HOOKS)' \
+          FLOW_FLOORPLAN_EXTRA='flow/pins_from_def.tcl $(CP_PIN_SOURCE)' PIN_SOURCE_DEF=$(abspath $(CP_PIN_SOURCE))
 
 CP_STAGES = synth floorplan place cts grt route final
 
 .PHONY: $(addprefix clock-power-,$(CP_STAGES)) clock-power
 
-$(addprefix clock-power-,$(CP_STAGES)): clock-power-%: sram-gate-src
+$(addprefix clock-power-,$(CP_STAGES)): clock-power-%: sram-gate-src $(CP_PIN_SOURCE)
 	$(CP_FLOW) $*
 
 clock-power: clock-power-final
@@ -116,6 +122,7 @@ clock-power-signoff: clock-power-final
 	$(MAKE) --no-print-directory clock-power-power-targets || status=1; \
 	$(MAKE) --no-print-directory clock-power-arrival || status=1; \
 	python3 flow/check_vt.py --def $(CP_BUILD)/final/shire_tf.def || status=1; \
+	$(CP_FLOW) check-floorplan || status=1; \
 	$(MAKE) --no-print-directory clock-power-sram-power || status=1; \
 	$(MAKE) --no-print-directory sram-gate-idle-clocks || status=1; \
 	$(MAKE) --no-print-directory sram-gate-reset-x || status=1; \
@@ -132,3 +139,14 @@ endif
 clock-power-signoff-bench: sram-gate-src
 	signoff run $(CP_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
 	    --out $(BUILD)/signoff_clock_power_bench
+
+# Release 1.1's group totals must miss all five release 1.3 targets.
+.PHONY: clock-power-power-targets-bad
+clock-power-power-targets-bad:
+	@mkdir -p $(CP_BUILD)
+	@if python3 checks/power_targets.py --load tests/cases/power_targets_bad/load.json \
+	    --idle tests/cases/power_targets_bad/idle.json --sram-lib $(SG_SRAM_LIB) \
+	    --load-max-mw 35.0 --idle-max-mw 1.5 --clock-max-mw 7.0 --standard-max-mw 19.0 --release 1.3 \
+	    > $(CP_BUILD)/power_targets_bad.log 2>&1 || test $$(grep -c '^FAIL  ' $(CP_BUILD)/power_targets_bad.log) -ne 5; then \
+	    cat $(CP_BUILD)/power_targets_bad.log; echo "FAIL  release 1.1's power did not miss the five release 1.3 targets"; exit 1; fi
+	@grep '^FAIL  ' $(CP_BUILD)/power_targets_bad.log | sed 's/^FAIL  /refused  /'

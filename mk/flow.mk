@@ -9,6 +9,7 @@ RTL_LIST     ?= rtl/files.f
 FLOW_OUTLINE ?= flow/outline.mk
 FLOW_CONFIG  ?= flow/config.mk
 # Hook scripts of a configuration other than flow/config.mk's
+FLOW_FLOORPLAN_EXTRA ?=
 FLOW_CTS_EXTRA ?=
 FLOW_GRT_EXTRA ?=
 FLOW_ROUTE_EXTRA ?=
@@ -45,7 +46,7 @@ endef
 SYNTH_INPUTS     = $(RTL_LIST) $(RTL_FILES) constraints/func.sdc tools/synth.tcl flow/hierarchy.py
 FLOORPLAN_INPUTS = $(FLOW_BUILD)/synth/shire_tf.v $(FLOW_BUILD)/synth/hierarchy.tsv constraints/func.sdc \
                    $(FLOW_CONFIG) $(FLOW_OUTLINE) flow/floorplan_setup.tcl flow/pins.tcl flow/scan_swap.tcl \
-                   flow/macros.tcl flow/pdn.tcl flow/pdn_check.tcl
+                   flow/macros.tcl flow/pdn.tcl flow/pdn_check.tcl $(FLOW_FLOORPLAN_EXTRA)
 PLACE_INPUTS     = $(FLOW_BUILD)/floorplan.odb $(FLOW_BUILD)/floorplan.sdc $(FLOW_BUILD)/synth/hierarchy.tsv \
                    $(FLOW_CONFIG) flow/regions.tcl flow/regions_release.tcl flow/scan_stitch.tcl \
                    flow/place_repair.tcl flow/place_report.tcl
