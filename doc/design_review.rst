@@ -21,7 +21,11 @@ clean clone tried before hand-off; release 1.1.1 fixes it. Rows P1 to
 P3 come from the review of the release 1.2 plan (SRAM clock gating),
 and rows P4 to P11 from a review of its change document by a reviewer
 who had no part in it and was given only the statement of work and the
-change document.
+change document. Rows T1 to T5 come from the review of the release 1.3
+plan (clock power recovery), and rows T6 to T21 from a review of its
+change document (``doc/clock_power.rst``) by a reviewer who had no part
+in it and was given only the statement of work and the change
+document.
 
 .. list-table::
    :header-rows: 1
@@ -312,6 +316,185 @@ change document.
      - The view is the kit's only one, at the typical corner, and every
        SRAM power figure is marked as an estimate (change, section 1).
      - (documents)
+   * - T1
+     - The root buffer goes from some gated nets only, so the registers
+       form two arrival groups about 22 ps apart at SS, skew passes the
+       40 ps bound, FF hold on scan hops between the groups fails, and a
+       builder that holds the bound adds delay above the gates.
+     - high
+     - Every inferred gate is a leaf of the tree, without a buffer; the
+       tree builder balances through each leaf gate's own delay, and no
+       delay cell goes above a gate (change, sections 2.1 and 2.2). The
+       trial trees of run r18 were read before the first full layout.
+       The 22 far-cluster buffers form a late tail of 48 flops.
+     - run r18 (trial trees); sign-off's hold at SS and FF in both
+       modes and its port-register check (run r20)
+   * - T2
+     - Fewer, larger gates were sought through ``-max_bits`` and larger
+       gate cells, which cannot reduce the gate count or the clock pin
+       load.
+     - medium
+     - No change of synthesis: every gate is kept (run r17 finds 45
+       gates worth 0.04 mW in all), and the plain ICG sizes, which share
+       a 2.27 fF clock pin, are used only to drive the flops (change,
+       sections 2.1 and 2.3).
+     - run r17; gated flops 99.9% and starting utilization 53.11% on
+       the respin (own checks, run r20)
+   * - T3
+     - Without the root buffers the mean register arrival falls about
+       18 ps at SS, and a chip balanced to release 1.2 loses port
+       budget.
+     - medium
+     - The leaf gates sized to their load give the delay back: the mean
+       is 292.1 ps at SS and 164.7 ps at FF against release 1.2's 291.5
+       and 166.7 ps, within 5 ps, with no buffer at the clock pin
+       (change, section 4). ``checks/mean_arrival.py`` judges it.
+     - ``make clock-power-arrival`` and its bad input (run r20)
+   * - T4
+     - No earlier SRAM tap is left for channel 0, channel 1's FF hold is
+       9.45 ps, and the plan had the sign of the ``rd_out`` to
+       ``held_word`` change reversed.
+     - medium
+     - The SRAM gates hang on the trunk after the register tree, at the
+       points of release 1.0's channel buffers; hold at the SRAM inputs
+       is repaired where needed. The sign is corrected: an earlier
+       ``held_word`` loses setup and gains hold (change, section 3).
+     - run r20: SRAM input hold at FF in both modes and ``held_word``
+       setup and hold by arrival group; sign-off's slack
+   * - T5
+     - CI took 19 minutes, and release 1.3's own function checks and
+       flow would add 25 to 30 minutes.
+     - low
+     - Releases 1.2 and 1.3 share their RTL, so CI runs release 1.3's
+       function checks, its flow through placement and the placed
+       netlist's proof in place of release 1.2's function checks, which
+       move to ``make signoff`` (README, section 3).
+     - CI time recorded in the README
+   * - T6
+     - The change document said that the tree keeps one arrival within
+       its 40 ps bound, while the registers' arrivals spread from 275
+       to 366 ps at SS.
+     - high
+     - The document gives the spread and its cause (each leaf gate's
+       delay follows its load and size, and the far-cluster flops come
+       last) and says which bounds apply: 40 ps is the tree builder's
+       own, sign-off judges the port registers (within 30 ps of the
+       mean) and hold (change, section 2.2). Balancing the early gates
+       further would cost clock power, as the trial with a 25 ps bound
+       showed (0.96 mW more, run r19).
+     - sign-off's clock and hold checks (run r20)
+   * - T7
+     - The document gave two counts of hold cells (1,562 and 3,132) and
+       put their power in the clock tree's estimate.
+     - high
+     - One count, 3,116 against 1,592, split into scan hops and other
+       paths, and the power in the standard-cell figure (change,
+       sections 5 and 7).
+     - the final DEF's cell count and the power check (run r20)
+   * - T8
+     - The final figures cited a run that the document also described as
+       a layout with hold failures, and no sign-off verdict was given.
+     - high
+     - Run r19 holds the trial and failed layouts and run r20 the final
+       layout with its sign-off (change, section 7).
+     - run r20
+   * - T9
+     - The standard cells met their target by 0.02 mW, and the targets
+       were not derived.
+     - medium
+     - The targets are the implementation plan's for release 1.3 and
+       are not changed. The final layout, with release 1.0's pins, meets
+       them by 0.30 mW (clock tree), 0.51 mW (standard cells), 0.63 mW
+       (block) and 0.09 mW (idle); the doubled hold cells take about
+       0.2 mW (rows T7, T10).
+     - the power check on the final netlist (run r20)
+   * - T10
+     - Scan hops stitched before the tree cross between arrival groups,
+       which doubles the hold cells on scan hops.
+     - medium
+     - Open: restitching the chains after the tree by arrival is not
+       done in this release, and is listed in the README with the
+       count of scan hold cells (1,380 against 760).
+     - (open)
+   * - T11
+     - The integration notes give release 1.0's sign-off mean (287.8
+       and 165.0 ps) for the chip, while the check compares with release
+       1.2's own layout (291.5 and 166.7 ps).
+     - medium
+     - Release 1.2's tap on the port net moved its mean by 3.7 ps at SS
+       without a change of the notes. The check compares with release
+       1.2's final layout as it stands, and the integration notes give
+       release 1.3's own figures for the chip (section 13).
+     - ``make clock-power-arrival`` (run r20); integration notes
+   * - T12
+     - No arrival was given for the port registers, which set the port
+       budgets.
+     - medium
+     - The farthest port register from the mean lies 34 ps late at SS,
+       behind a far-cluster buffer, against sign-off's 50 ps (change,
+       section 2.2), and sign-off judges the budgets with the tree as
+       built.
+     - sign-off's port budgets and port-register check (run r20)
+   * - T13
+     - A sized leaf gate's clock arrives at a different time, which moves
+       its enable's setup and hold.
+     - medium
+     - Sign-off's timing checks every gate's enable (clock gating setup
+       and hold) in both modes at SS and FF; the flow's report gives the
+       worst enable slack at SS (40.8 ps against release 1.2's 69.1 ps).
+     - sign-off's slack check (run r20)
+   * - T14
+     - The SRAM section said that the SRAM arrival follows the register
+       arrival, and gave no slack figures.
+     - medium
+     - The tap depends on the trunk alone; the lead over the launching
+       registers is what changes, and the SRAM figures are marked as
+       estimates of the typical-only view (change, section 3).
+     - run r20: SRAM input hold and ``held_word`` slack by group
+   * - T15
+     - The leaf gate option was not shown to exist, the order of the
+       RVT swap and the sizing at global route was unclear, and no final
+       edge at the register clock pins was given.
+     - low
+     - The option is the place-and-route tool's own and is set in its
+       hook in ``tools/``; the swap comes after the tree and before the
+       sizing at global route; the final layout's largest edge at a
+       register clock pin is given at TT (change, section 2.1).
+     - sign-off's clock slew check (run r20)
+   * - T16
+     - The spread of a gate's flops was used for a figure that moving
+       the gate changes.
+     - low
+     - One metric, the half-perimeter of the gated net with the gate
+       (change, section 2.1).
+     - run r18
+   * - T17
+     - The root buffer counts and the rate behind the 2.32 mW did not
+       reconcile.
+     - low
+     - The counts by gate kind and the rate (19.5% of the window's
+       clocks) are given (change, section 1).
+     - run r17
+   * - T18
+     - The RTL gates' sinks were overstated.
+     - low
+     - 89 sinks on average, up to a few hundred (change, section 2.2).
+     - (documents)
+   * - T19
+     - Release 1.2's figures were cited to two runs.
+     - low
+     - The layout is run r16's and its power split run r17's.
+     - (documents)
+   * - T20
+     - The Vt mix, utilization and drop of the respin were not given.
+     - low
+     - The targets table gives them (change, section 7).
+     - own checks and sign-off (run r20)
+   * - T21
+     - The estimate's rows mixed placement and extracted wires.
+     - low
+     - Each row names its wires (change, section 6).
+     - (documents)
 
 The reviewer also worked through back-to-back reads, a fill write after
 a read, idle, the first access after reset, reset asserted mid-cycle,
@@ -319,3 +502,12 @@ scan shift and the boundary between the modes, the enable's hold at FF,
 the hold rule and arrival shifts, the two rejected taps, the counts of
 cells, nets and gate wrappers, and the power arithmetic of both
 releases, and found no fault there.
+
+The release 1.3 reviewer also worked through the clock tree table of
+release 1.2 and the steps of the power estimate, the spread between the
+place-and-route tool's estimate and the power check, the unchanged
+remainder of the block's power outside the standard cells, the target
+margins, the idle ratio, the mean arrival differences and the rejected
+delay at the clock pin, the gate sizes and their clock pins, the flop
+and SRAM pin counts, and the signs of the setup and hold changes at the
+SRAMs, and found no fault there.

@@ -19,6 +19,26 @@ shire_tf,setup_slack_ns,0.030321
 shire_tf,synth_cells,47180
 shire_tf,timed_endpoints,55946
 shire_tf,wire_length_um,457711
+shire_tf_clock_power,bench_clocks_per_sample,5.135
+shire_tf_clock_power,bench_idle_end_ns,12832
+shire_tf_clock_power,bench_idle_start_ns,10832
+shire_tf_clock_power,bench_latency_clocks,24
+shire_tf_clock_power,bench_load_end_ns,10832
+shire_tf_clock_power,bench_load_start_ns,24
+shire_tf_clock_power,bench_workload_misses,16
+shire_tf_clock_power,bench_workload_samples,2104
+shire_tf_clock_power,cell_area_um2,9428.75
+shire_tf_clock_power,core_area_um2,27191.1
+shire_tf_clock_power,die_area_um2,28665.4
+shire_tf_clock_power,excepted_endpoints,0
+shire_tf_clock_power,exceptions,2
+shire_tf_clock_power,hold_slack_ns,0.008427
+shire_tf_clock_power,period_ns,1
+shire_tf_clock_power,power_mw,50.013
+shire_tf_clock_power,setup_slack_ns,0.032516
+shire_tf_clock_power,synth_cells,47203
+shire_tf_clock_power,timed_endpoints,55974
+shire_tf_clock_power,wire_length_um,443576
 shire_tf_eco,bench_clocks_per_sample,5.135
 shire_tf_eco,bench_idle_end_ns,12832
 shire_tf_eco,bench_idle_start_ns,10832
