@@ -219,6 +219,39 @@ area after the stage, without the SRAMs.
      - n/a
      - n/a
      - n/a
+   * - r18
+     - 1f3e11b
+     - release 1.3 trial clock trees on the respin's first placed
+       database (leaf gates, gate moves, sizing; no repair)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - r19
+     - 50e8b80
+     - release 1.3 full layouts L1 to L14 and two trials; sign-off of
+       L14 failed only ``frozen`` (pins placed anew)
+     - 54,000 to 55,000
+     - +32.5 to -1.6 (flow)
+     - 0
+     - +9.1 to -3.2 (flow)
+     - 11 to 50 tracks
+     - 0
+     - n/a
+   * - r20
+     - 7adffb8
+     - release 1.3 final layout, pins from release 1.0; whole sign-off
+       recorded (SIGNOFF PASS)
+     - 54,368
+     - +32.5
+     - 0
+     - +8.4
+     - 11 tracks
+     - 0
+     - 9,429
 
 From r03 on, WNS and hold are the sign-off figures on the extracted
 layout, with the propagated tree. Overflow counts the tracks over the
