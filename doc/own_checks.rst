@@ -350,3 +350,64 @@ SRAM idle power        1.031 mW (at most 1.083 mW), estimate                    
 
 The gate-level idle run of the power check counted 2,030 clock gates,
 eight more than on release 1.1's netlist, and none passed a pulse.
+
+11 Release 1.3
+==============
+
+The checks of section 9 run on the release 1.3 layout with ``make
+clock-power-own-checks``, which points them at ``build/clock_power``,
+where the respin's floorplan, scan chains and hierarchy are its own.
+Release 1.3 adds the checks below, run by ``make clock-power-signoff``
+and, where they need no layout or only the placement, in CI.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Check
+     - What it judges
+     - Bad input (target)
+   * - Power targets (``checks/power_targets.py`` with the release
+       1.3 limits)
+     - from the idle power check's analysis at TT of the final netlist:
+       clock tree at full load at most 7.0 mW, standard cells at full
+       load at most 19.0 mW, the block at most 35.0 mW at full load and
+       1.5 mW idle, SRAM idle power as in release 1.2
+     - release 1.1's group totals, which miss all five
+       (``clock-power-power-targets-bad``)
+   * - Mean arrival (``checks/mean_arrival.py``)
+     - the mean register arrival at SS and FF of the flow's final
+       report within 5 ps of release 1.2's final layout
+     - the final report of the first release 1.3 layout, 21.9 ps late
+       at SS (``clock-power-arrival-bad``)
+   * - Clock tree by part (power reports)
+     - the parts add up to the clock group; every gate has activity in
+       the window and opens on no more clock edges than it receives
+     - a gate without activity and a gate opening on more edges than
+       it receives (``power-reports-bad``)
+   * - Proofs of the placed and final netlists
+       (``clock-power-lec-placed``, ``clock-power-lec-final``)
+     - each netlist equals the release 1.2 RTL, ``scan_en`` held at 0
+     - (the checker's own verdict)
+   * - Floorplan and Vt (``check-floorplan``, ``check_vt.py``)
+     - as for release 1.0, on the respin's placed and final DEF
+     - as for release 1.0
+
+In run r20 the checks gave the figures below, all at TT.
+
+=====================  ===========================================================  =========
+Check                  Result, run r20 (release 1.3 layout)                         Verdict
+=====================  ===========================================================  =========
+Gated flops            12,636 of 12,654 flops (99.9%)                               PASS
+Idle power             0.375 of 18.486 mW standard-cell power (2.0%), estimate      PASS
+Scan shift             16 chains of 790 to 791 flops, 12,654 flops, each exact      PASS
+Starting utilization   53.11% at the floorplan, 53.05% planned                      PASS
+Final utilization      55.34%                                                       reported
+Clock tree power       6.700 mW (at most 7.0 mW), full load                         PASS
+Standard cells         18.486 mW (at most 19.0 mW), full load                       PASS
+Block full-load power  34.374 mW (at most 35.0 mW), estimate                        PASS
+Block idle power       1.407 mW (at most 1.5 mW), estimate                          PASS
+SRAM idle power        1.031 mW (at most 1.083 mW), estimate                        PASS
+Mean arrival           292.1 ps at SS (+0.6), 164.7 ps at FF (-2.0)                 PASS
+SLVT share             6.6% of 54,368 cells                                         PASS
+=====================  ===========================================================  =========

@@ -795,3 +795,24 @@ was added for them. A mutant that held an SRAM gate's enable at 1 would
 change no port and no named register, as 103 does, and is caught by the
 idle clock check only (the bad input above). One that held it at 0
 would lose every read and fill, which every run catches.
+
+10 Clock power recovery
+=======================
+
+Release 1.3 changes no RTL and no file of the testbench: it is a new
+layout of release 1.2's RTL. Its configuration
+(``signoff/shire_tf_clock_power.toml``) names release 1.2's design
+description, so its ``bench``, ``coverage`` and ``mutants`` checks run
+sign-off's draw on the same runs and RTL as release 1.2's, and CI runs
+them for release 1.3 in place of release 1.2 (``make
+clock-power-signoff-bench``). Their figures are release 1.2's: every
+run passes, coverage is 100% of lines and 97.7% of branches, and the
+mutants are caught at 100% overall and 90% in control, with 103 and 113
+the survivors answered in section 7.2. The four-state reset run and the
+idle clock check on that RTL (section 9) stand for both releases.
+
+What release 1.3 changes is checked on its layout: the placed and final
+netlists are proved equal to the release 1.2 RTL, sign-off's gate-level
+runs replay the testbench on the final netlist, the project's power
+check simulates the workload on it, and the scan shift run flushes
+every chain of the new stitching (run r20).
