@@ -77,8 +77,8 @@ clock pins and their wires, stays whichever cell drives them.
 Every inferred gate drives its flops directly, with no buffer behind
 it. The rule is the same for every gated net of that level, so the
 flops behind inferred gates form one arrival group. The tree builder
-is told that these gates are leaves of the tree (``set_cts_config
--leaf_gates``), so it builds no tree behind them and balances the
+is told that these gates are leaves of the tree (an option of the
+place-and-route tool, set in its hook in ``tools/``), so it builds no tree behind them and balances the
 register arrival through each gate's own delay.
 
 A gate then drives its flops and their wire itself. Synthesis places

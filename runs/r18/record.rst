@@ -51,8 +51,8 @@ clock pin at SS on estimated wires, and the mean arrival is over the
    Leaves, sized before the tree (60 ps)        32   59.7   244.2  293.3 / 166.4   6.83
    Leaves moved to their flops, sized (60 ps)   32   50.2   192.8  303.6 / 177.9   6.86
 
-Naming the leaf nets with ``-skip_nets`` built exactly the tree that
-``-leaf_gates`` built. With ICGx1 leaves the gates' edges at their
+Naming the leaf nets as nets to skip built exactly the tree that
+marking the gates as leaves built. With ICGx1 leaves the gates' edges at their
 flops were 60 ps at the median and 126 ps at the 90th percentile, and
 up to 412 ps, because synthesis places the flops of one enable by their
 data: their half-perimeter spread was 8.8 um at the median, 40 um at the

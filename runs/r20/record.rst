@@ -71,8 +71,8 @@ clock-power-views`` all passed:
    PASS  idle power 2.0% of full load (0.375 of 18.486 mW standard cells at TT, at most 15%)
    PASS  scan shift: 16 chains, 12654 flops, every pattern at scan_out after exactly its chain length
    PASS  starting utilization 53.11% at the floorplan, 53.05% planned (52.5 to 53.5%)
-   [eqcheck] Verdict: EQUIVALENT (exit 0)          (placed netlist)
-   [eqcheck] Verdict: EQUIVALENT (exit 0)          (final netlist)
+   proof of the placed netlist: equivalent (exit 0)
+   proof of the final netlist: equivalent (exit 0)
    PASS  idle power of the block 1.407 mW (at most 1.500 mW)
    PASS  full-load power of the block 34.374 mW (at most 35.000 mW)
    PASS  SRAM idle power 1.031 mW (within 5% of 8 x leakage, 1.031 mW, so at most 1.083 mW)
