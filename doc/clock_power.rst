@@ -63,9 +63,9 @@ gate, and 40 inferred gates drive their flops directly. The gate's
 clock pin and latch switch on every clock that reaches it, but its
 output and the buffer switch only on the clocks that the gate passes,
 which is 19.5% of the window's clocks (flop-weighted, run r17). The
-buffer takes 5.9 fJ of internal energy on each of them. Its internal power and its input pin (1.25 fF) give
-2.10 + 0.22 = 2.32 mW, which is the largest single part that a layout
-can remove. The switching of the gated nets themselves, the flops'
+buffer takes 5.9 fJ of internal energy on each of them. Its internal
+power and its input pin (1.25 fF) give 2.10 + 0.22 = 2.32 mW, which is
+the largest single part that a layout can remove. The switching of the gated nets themselves, the flops'
 clock pins and their wires, stays whichever cell drives them.
 
 2 Tree plan
@@ -78,8 +78,9 @@ Every inferred gate drives its flops directly, with no buffer behind
 it. The rule is the same for every gated net of that level, so the
 flops behind inferred gates form one arrival group. The tree builder
 is told that these gates are leaves of the tree (an option of the
-place-and-route tool, set in its hook in ``tools/``), so it builds no tree behind them and balances the
-register arrival through each gate's own delay.
+place-and-route tool, set in its hook in ``tools/``), so it builds no
+tree behind them and balances the register arrival through each gate's
+own delay.
 
 A gate then drives its flops and their wire itself. Synthesis places
 the flops of one enable by their data, so on the first placement their
@@ -99,19 +100,19 @@ a register clock pin within sign-off's 60 ps at TT:
    no load to the tree above it. The builder also takes a large DC gate
    (6.2 fF clock pin) for the few gates with the slowest branches (6 in
    the final layout), and without those it balances the whole tree some
-   15 ps later (run r19). The gates of the RTL keep the size that synthesis gave
-   them.
+   15 ps later (run r19). The gates of the RTL keep the size that
+   synthesis gave them.
 #. On the global routes, a leaf gate whose edge at SS is above 65 ps is
    sized up further, in RVT first.
 #. A gate whose gated net spans more than 60 um (half-perimeter, the
    gate included) drives two clusters, and the wire between them keeps
-   its edge slow at any size. The cluster
-   away from the gate gets a BUFx4 of its own, split at the widest gap
-   along the longer side of the group. This is the case for 22 gates
+   its edge slow at any size. The cluster away from the gate gets a
+   BUFx4 of its own, split at the widest gap along the longer side of
+   the group. This is the case for 22 gates
    in the final layout, with 48 flops behind the buffers in all.
 
-Once the tree stands, every leaf gate that the builder took in LVT is
-swapped for the RVT gate of the same size, which takes about a tenth
+Once the tree stands, and before steps 3 and 4, every leaf gate that
+the builder took in LVT is swapped for the RVT gate of the same size, which takes about a tenth
 less internal energy on each clock. The builder itself balances with
 LVT gates and builds a larger tree where it may only use RVT ones (run
 r19), so the swap is made after the tree, and the flops of those gates
@@ -122,8 +123,7 @@ then see the clock a few ps later, within the tree's skew.
 
 The 29 RTL gates of the units drive up to a few hundred sinks each,
 89 on average, which no gate can drive alone, so their nets keep the
-builder's subtrees.
-Their sinks are the inferred gates' clock pins and the 601 flops that
+builder's subtrees. Their sinks are the inferred gates' clock pins and the 601 flops that
 only an RTL gate clocks. The builder balances these subtrees to one
 arrival, counting each leaf gate's delay as part of its branch, so the
 flops behind an inferred gate and those directly on a subtree form one
