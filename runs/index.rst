@@ -252,6 +252,18 @@ area after the stage, without the SRAMs.
      - 11 tracks
      - 0
      - 9,429
+   * - r21
+     - 7adffb8
+     - release 1.3 release run: fresh clone, all four whole sign-offs
+       with the release bars (SIGNOFF PASS), own checks and views; final
+       files equal r13, r15, r16 and r20
+     - 54,368
+     - +32.5
+     - 0
+     - +8.4
+     - 11 tracks
+     - 0
+     - 9,429
 
 From r03 on, WNS and hold are the sign-off figures on the extracted
 layout, with the propagated tree. Overflow counts the tracks over the
