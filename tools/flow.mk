@@ -57,7 +57,7 @@ define floorplan_recipe
 rm -rf $(ORFS_WORK)
 mkdir -p $(ORFS_RESULTS) $(FLOW_BUILD)/reports
 cp $(FLOW_BUILD)/synth/shire_tf.v $(ORFS_RESULTS)/1_2_yosys.v
-cp constraints/func.sdc $(ORFS_RESULTS)/1_2_yosys.sdc
+cp $(FLOW_SDC) $(ORFS_RESULTS)/1_2_yosys.sdc
 $(ORFS) do-1_synth do-floorplan > $(FLOW_BUILD)/floorplan.log 2>&1 \
     || { tail -30 $(FLOW_BUILD)/floorplan.log; exit 1; }
 grep -h "FLW-08\|PDN-0259\|PSM-9098" $(FLOW_BUILD)/floorplan.log || true
