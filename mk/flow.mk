@@ -8,6 +8,11 @@ SUMS         := $(FLOW_BUILD)/sums
 RTL_LIST     ?= rtl/files.f
 FLOW_OUTLINE ?= flow/outline.mk
 FLOW_CONFIG  ?= flow/config.mk
+# Functional constraints that synthesis and the flow's repairs are given
+FLOW_SDC     ?= constraints/func.sdc
+# Flow settings files that FLOW_CONFIG includes, which every layout
+# stage depends on as it does on FLOW_CONFIG
+FLOW_CONFIG_DEPS ?=
 # Hook scripts of a configuration other than flow/config.mk's
 FLOW_FLOORPLAN_EXTRA ?=
 FLOW_CTS_EXTRA ?=
@@ -43,22 +48,22 @@ $(SUMS)/$(1).sum: FORCE $(2)
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-SYNTH_INPUTS     = $(RTL_LIST) $(RTL_FILES) constraints/func.sdc tools/synth.tcl flow/hierarchy.py
-FLOORPLAN_INPUTS = $(FLOW_BUILD)/synth/shire_tf.v $(FLOW_BUILD)/synth/hierarchy.tsv constraints/func.sdc \
+SYNTH_INPUTS     = $(RTL_LIST) $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl flow/hierarchy.py
+FLOORPLAN_INPUTS = $(FLOW_BUILD)/synth/shire_tf.v $(FLOW_BUILD)/synth/hierarchy.tsv $(FLOW_SDC) \
                    $(FLOW_CONFIG) $(FLOW_OUTLINE) flow/floorplan_setup.tcl flow/pins.tcl flow/scan_swap.tcl \
-                   flow/macros.tcl flow/pdn.tcl flow/pdn_check.tcl $(FLOW_FLOORPLAN_EXTRA)
+                   flow/macros.tcl flow/pdn.tcl flow/pdn_check.tcl $(FLOW_FLOORPLAN_EXTRA) $(FLOW_CONFIG_DEPS)
 PLACE_INPUTS     = $(FLOW_BUILD)/floorplan.odb $(FLOW_BUILD)/floorplan.sdc $(FLOW_BUILD)/synth/hierarchy.tsv \
                    $(FLOW_CONFIG) flow/regions.tcl flow/regions_release.tcl flow/scan_stitch.tcl \
-                   flow/place_repair.tcl flow/place_report.tcl
+                   flow/place_repair.tcl flow/place_report.tcl $(FLOW_CONFIG_DEPS)
 
-CTS_INPUTS       = $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/place.sdc constraints/func.sdc $(FLOW_CONFIG) \
-                   flow/cts_setup.tcl flow/sram_clock_attach.tcl flow/stage_report.tcl $(FLOW_CTS_EXTRA)
+CTS_INPUTS       = $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/place.sdc $(FLOW_SDC) $(FLOW_CONFIG) \
+                   flow/cts_setup.tcl flow/sram_clock_attach.tcl flow/stage_report.tcl $(FLOW_CTS_EXTRA) $(FLOW_CONFIG_DEPS)
 GRT_INPUTS       = $(FLOW_BUILD)/cts.odb $(FLOW_BUILD)/cts.sdc $(FLOW_CONFIG) flow/grt_setup.tcl \
-                   flow/grt_repair.tcl flow/stage_report.tcl $(FLOW_GRT_EXTRA)
+                   flow/grt_repair.tcl flow/stage_report.tcl $(FLOW_GRT_EXTRA) $(FLOW_CONFIG_DEPS)
 ROUTE_INPUTS     = $(FLOW_BUILD)/grt.odb $(FLOW_BUILD)/grt.sdc $(FLOW_CONFIG) flow/route_setup.tcl \
-                   flow/route_report.tcl $(FLOW_ROUTE_EXTRA)
+                   flow/route_report.tcl $(FLOW_ROUTE_EXTRA) $(FLOW_CONFIG_DEPS)
 FINAL_INPUTS     = $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/route.sdc $(FLOW_CONFIG) flow/top_layer_rc.tcl \
-                   flow/final_report.tcl flow/stage_report.tcl
+                   flow/final_report.tcl flow/stage_report.tcl $(FLOW_CONFIG_DEPS)
 
 $(eval $(call stamp,synth,$(SYNTH_INPUTS)))
 $(eval $(call stamp,floorplan,$(FLOORPLAN_INPUTS)))
@@ -78,7 +83,7 @@ $(FLOW_BUILD)/synth/shire_tf.v $(FLOW_BUILD)/synth/cells.rpt $(FLOW_BUILD)/synth
 	@test -s $(RTL_LIST) || { echo "synth: $(RTL_LIST) is missing"; exit 1; }
 	rm -rf $(FLOW_BUILD)/synth
 	mkdir -p $(FLOW_BUILD)/synth
-	$(call synth_recipe,$(FLOW_BUILD)/synth,$(RTL_LIST),constraints/func.sdc)
+	$(call synth_recipe,$(FLOW_BUILD)/synth,$(RTL_LIST),$(FLOW_SDC))
 	python3 flow/hierarchy.py --files $(RTL_LIST) -o $(FLOW_BUILD)/synth/hierarchy.tsv \
 	    --lib $(ASAP7_LIBS)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib --lib $(ASAP7_LIBS)/fakeram_256x64.lib
 
