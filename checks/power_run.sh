@@ -12,6 +12,7 @@ sdc="constraints/func.sdc"
 spef=""
 out=""
 threads="${THREADS:-3}"
+period_ns="1"
 
 while [ $# -gt 0 ]; do
     case "$1" in
@@ -21,6 +22,7 @@ while [ $# -gt 0 ]; do
         --spef)    spef="$2"; shift 2 ;;
         --out)     out="$2"; shift 2 ;;
         --threads) threads="$2"; shift 2 ;;
+        --period-ns) period_ns="$2"; shift 2 ;;
         *) echo "power_run: unknown argument $1"; exit 2 ;;
     esac
 done
@@ -77,7 +79,7 @@ $VERILATE --cc --exe --build -j "$threads" --timing --timescale 1ns/1ps \
 
 # The idle_clocks run is the workload run with the idle clock check,
 # which the project's clock gate models let it make on the netlist too.
-"$out/obj/bench" +test=idle_clocks +period_ns=1 > "$out/workload.log" 2>&1 \
+"$out/obj/bench" +test=idle_clocks +period_ns="$period_ns" > "$out/workload.log" 2>&1 \
     || fail "the idle_clocks run failed on the netlist, see $out/workload.log"
 grep -qx 'BENCH PASS' "$out/workload.log" || fail "the idle_clocks run did not pass, see $out/workload.log"
 grep -m 1 'clock gates passed no pulse in 2000 idle clocks' "$out/workload.log" \
@@ -100,7 +102,7 @@ pids=()
 for cut in "$load_start" "$load_end" "$idle_start" "$idle_end"; do
     [ -e "$out/cut_$cut.saif" ] && continue
     touch "$out/cut_$cut.saif"
-    "$out/obj/bench" +test=workload +period_ns=1 +saif_file="$out/cut_$cut.saif" \
+    "$out/obj/bench" +test=workload +period_ns="$period_ns" +saif_file="$out/cut_$cut.saif" \
         +saif_until_ns="$cut" > "$out/cut_$cut.log" 2>&1 &
     pids+=($!)
     if [ ${#pids[@]} -ge "$threads" ]; then

@@ -61,7 +61,7 @@ proc clock_buffer {block master name x y input} {
 # few ps later, within the tree's skew, and the repair below meets any
 # hold that this takes.
 set swapped 0
-foreach inst [$block getInsts] {
+foreach inst [expr {[info exists ::env(LEAF_GATES_LVT)] && $::env(LEAF_GATES_LVT) ? {} : [$block getInsts]}] {
     if {![string match "clockgate*" [$inst getName]]} continue
     if {[regexp {^(ICGx[0-9])_ASAP7_75t_L$} [[$inst getMaster] getName] -> size]} {
         $inst swapMaster [$db findMaster ${size}_ASAP7_75t_R]
@@ -197,6 +197,13 @@ set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Release 1.4 puts the scan chains in order of clock arrival here, once
+# every register has its arrival and before the repair; release 1.3
+# sets no such script.
+if {[info exists ::env(POST_TREE_TCL)] && $::env(POST_TREE_TCL) ne ""} {
+    source $::env(POST_TREE_TCL)
+}
 
 # Hold is mended with the RVT delay cells, which give about three times
 # the delay of the smallest buffer in the same area. The platform bars

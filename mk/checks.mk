@@ -17,6 +17,8 @@ CHECK_NETLIST ?= $(CHECK_STEM).v
 CHECK_DEF     ?= $(CHECK_STEM).def
 CHECK_SPEF    ?= $(wildcard $(basename $(CHECK_DEF)).spef)
 CHECK_SDC     ?= constraints/func.sdc
+# Clock period of the workload run that gives the power check its activity
+CHECK_PERIOD_NS ?= 1
 CHECK_CHAINS  ?= $(CHECK_LAYOUTS)/scan_chains.txt
 CHECK_HIERARCHY ?= $(wildcard $(CHECK_LAYOUTS)/synth/hierarchy.tsv)
 CHECK_FLOORPLAN ?= $(CHECK_LAYOUTS)/floorplan.odb
@@ -82,7 +84,8 @@ own-gating:
 own-power:
 	VERILATE="$(VERILATE)" PNR="$(PNR)" FLOW_HOME=$(FLOW_HOME) \
 	    bash checks/power_run.sh --netlist $(CHECK_NETLIST) --def $(CHECK_DEF) --sdc $(CHECK_SDC) \
-	    $(addprefix --spef ,$(CHECK_SPEF)) --out $(CHECK_BUILD)/power --threads $(CHECK_THREADS)
+	    $(addprefix --spef ,$(CHECK_SPEF)) --out $(CHECK_BUILD)/power --threads $(CHECK_THREADS) \
+	    --period-ns $(CHECK_PERIOD_NS)
 
 # ====================================================================
 # Scan shift

@@ -11,7 +11,7 @@ POWER_VIEWS    ?= $(FLOW_BUILD)/views
 POWER_ACTIVITY  = $(CHECK_BUILD)/power
 POWER_THREADS  ?= $(CHECK_THREADS)
 POWER_RUN      ?=
-POWER_SDC       = constraints/func.sdc
+POWER_SDC      ?= constraints/func.sdc
 POWER_SCOPE     = TOP/shire_tf_tb/dut
 POWER_PLATFORM  = $(FLOW_HOME)/platforms/asap7
 

@@ -6,6 +6,8 @@
 VIEWS_BUILD    = $(FLOW_BUILD)/views
 VIEWS_WORK     = $(BUILD)/views_scratch
 VIEWS_FINAL   ?= $(FLOW_BUILD)/final
+# Functional constraints of the release whose views are written
+VIEWS_FUNC_SDC ?= constraints/func.sdc
 VIEWS_CORNERS       = SS TT FF
 VIEWS_SHIFT_CORNERS = SS FF
 VIEWS_PLATFORM      = $(FLOW_HOME)/platforms/asap7
@@ -66,7 +68,7 @@ VIEWS_SESSION = VIEWS_LEFS='$(VIEWS_TECH_LEF) $(VIEWS_CELL_LEFS)' \
 
 # The models are written without the ports' driving cells, because the
 # model counts the clock port's driver into every arc.
-$(VIEWS_WORK)/model_func.sdc: constraints/func.sdc
+$(VIEWS_WORK)/model_func.sdc: $(VIEWS_FUNC_SDC)
 	@mkdir -p $(@D)
 	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
 	@! grep -n 'set_driving_cell' $@ || { echo "views: a driving cell is left in $@"; rm -f $@; exit 1; }
@@ -106,12 +108,18 @@ $(VIEWS_BUILD)/shire_tf.lef: $(VIEWS_INPUTS) $(VIEWS_WORK)/model_func.sdc flow/v
 # Each mode's constraints as read on the final layout, with the register
 # that every port budget counts from resolved at the slow and fast
 # corners together, so that no file outside the views is needed.
-$(VIEWS_BUILD)/shire_tf_%.sdc: constraints/%.sdc $(VIEWS_INPUTS) flow/views.tcl
-	@mkdir -p $(@D)
-	@echo "views: $* constraints"
-	@VIEWS_CORNERS='SS FF' VIEWS_SDC=$< VIEWS_SDC_OUT=$@.new $(VIEWS_SESSION) \
-	    > $(VIEWS_WORK)/constraints_$*.log 2>&1 || { tail -20 $(VIEWS_WORK)/constraints_$*.log; exit 1; }
-	@mv $@.new $@
+# $(1): mode, $(2): its constraints
+define views_sdc_rule
+$(VIEWS_BUILD)/shire_tf_$(1).sdc: $(2) $(VIEWS_INPUTS) flow/views.tcl
+	@mkdir -p $$(@D)
+	@echo "views: $(1) constraints"
+	@VIEWS_CORNERS='SS FF' VIEWS_SDC=$$< VIEWS_SDC_OUT=$$@.new $$(VIEWS_SESSION) \
+	    > $(VIEWS_WORK)/constraints_$(1).log 2>&1 || { tail -20 $(VIEWS_WORK)/constraints_$(1).log; exit 1; }
+	@mv $$@.new $$@
+endef
+
+$(eval $(call views_sdc_rule,func,$(VIEWS_FUNC_SDC)))
+$(eval $(call views_sdc_rule,shift,constraints/shift.sdc))
 
 # ====================================================================
 # Read-back check
