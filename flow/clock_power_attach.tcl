@@ -61,7 +61,7 @@ proc clock_buffer {block master name x y input} {
 # few ps later, within the tree's skew, and the repair below meets any
 # hold that this takes.
 set swapped 0
-foreach inst [expr {[info exists ::env(LEAF_GATES_LVT)] && $::env(LEAF_GATES_LVT) ? {} : [$block getInsts]}] {
+foreach inst [$block getInsts] {
     if {![string match "clockgate*" [$inst getName]]} continue
     if {[regexp {^(ICGx[0-9])_ASAP7_75t_L$} [[$inst getMaster] getName] -> size]} {
         $inst swapMaster [$db findMaster ${size}_ASAP7_75t_R]
@@ -82,7 +82,7 @@ set port_net [[$block findBTerm tex_clk] getNet]
 set port_box [[lindex [[$block findBTerm tex_clk] getBPins] 0] getBBox]
 set root_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
 set root_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
-set root_master [$db findMaster BUFx12_ASAP7_75t_L]
+set root_master [$db findMaster [expr {[info exists ::env(CLOCK_ROOT_MASTER)] ? $::env(CLOCK_ROOT_MASTER) : "BUFx12_ASAP7_75t_L"}]]
 for {set stage 0} {$stage < $::env(CLOCK_ROOT_BUFFERS)} {incr stage} {
     set loads {}
     foreach iterm [$port_net getITerms] {

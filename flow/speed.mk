@@ -50,14 +50,17 @@ export GATE_SPLIT_SPAN_UM   = 40
 export GATE_SPLIT_MIN_FLOPS = 1
 
 # The tree builder balances the clones and all other leaves more
-# closely than release 1.3's tree, which left the mean register arrival
-# 12.6 ps late at SS with release 1.3's BUFx12 root (run r24). A
-# BUFx16f root drives the trunk faster, and one BUFx12 on the port net
-# gives back the difference, as release 1.3's CLOCK_ROOT_BUFFERS step
-# was built to.
+# closely than release 1.3's tree, and with its default slew aim of
+# 37.5 ps at the leaves it put 626 buffers in the tree (run r24). Its
+# leaves drive leaf gates' clock pins, not registers, so they aim at
+# 50 ps, which sign-off's 60 ps at TT leaves room for. A BUFx16f root
+# drives the trunk faster, and one RVT BUFx16f on the port net sets the
+# mean register arrival to release 1.3's, the RVT cell giving more of
+# its delay at SS than at FF, as the mean's window asks (doc/speed.rst).
 export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-                  -root_buf BUFx16f_ASAP7_75t_L -max_skew 40 -max_sink_slew 70
+                  -root_buf BUFx16f_ASAP7_75t_L -max_skew 40 -max_sink_slew 70 -max_slew 50
 export CLOCK_ROOT_BUFFERS = 1
+export CLOCK_ROOT_MASTER  = BUFx16f_ASAP7_75t_R
 
 # Once the tree stands, the scan chains are put in order of clock
 # arrival in bins of SCAN_ARRIVAL_BIN_PS, latest first, each chain
@@ -68,6 +71,11 @@ export SCAN_ARRIVAL_BIN_PS = 10
 # --------------------------------------------------------------------
 # Global and detailed route
 # --------------------------------------------------------------------
+
+# Leaf gates are sized up on the global routes where their edge at SS
+# is over GATE_SLEW_PS; 75 ps at SS is about 55 ps at TT, within
+# sign-off's 60 ps, and sizes 71 gates where 65 ps sized 729.
+export GATE_SLEW_PS = 75
 
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/speed_grt_setup.tcl
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/speed_route.tcl
