@@ -25,7 +25,10 @@ change document. Rows T1 to T5 come from the review of the release 1.3
 plan (clock power recovery), and rows T6 to T21 from a review of its
 change document (``doc/clock_power.rst``) by a reviewer who had no part
 in it and was given only the statement of work and the change
-document.
+document. Rows U1 to U5 come from the review of the release 1.4 plan
+(the 1.1 GHz speed grade), and rows V1 to V12 from a review of its
+change document (``doc/speed.rst``) by a reviewer who had no part in it
+and was given only the statement of work and the change document.
 
 .. list-table::
    :header-rows: 1
@@ -495,6 +498,138 @@ document.
      - low
      - Each row names its wires (change, section 6).
      - (documents)
+   * - U1
+     - A netlist synthesized at 909 ps could start over release 1.0's
+       utilization band of 52.5 to 53.5% in the fixed outline.
+     - high
+     - Synthesis keeps release 1.3's area settings and adds 106.6 um2;
+       with release 1.3's floorplan step the floorplan starts at 53.51%
+       (run r23), so the floorplan removes synthesis's buffers instead
+       of repairing before any wire exists, and starts at 53.40%
+       (change, sections 3.1 and 6). Row V7 lists what that leaves
+       open.
+     - own utilization check (runs r23, r25)
+   * - U2
+     - The repair could take SLVT up to the 32% limit and miss the
+       1.6 mW idle target.
+     - high
+     - Every repair takes LVT first, SLVT only where setup still
+       misses, and the delay cells only for hold (change, section 3.2).
+       The final layout holds 1.7% SLVT and idles at 1.411 mW.
+     - own Vt and power checks (run r25)
+   * - U3
+     - The weight generator's own path from ``fraction_s1`` to ``s_s2``
+       is not shortened by a register beside each engine.
+     - medium
+     - Measured first: -44.0 ps on release 1.3's layout at 909 ps (run
+       r22), +27.5 ps at placement with synthesis at 909 ps (run r23),
+       and met on the final layout with the other classes (run r25,
+       classes by path). No RTL split is made.
+     - runs r22, r23 and r25
+   * - U4
+     - At 1.1 GHz the workload alone charges every SRAM about 2.1 to
+       2.2 mW, so a 2.0 mW bar passes a configuration that lost its
+       addition.
+     - medium
+     - The SRAM power check of release 1.4 has a bar of 2.2 mW, the
+       configuration adds 2.2 mW to each SRAM, and a bad input judges
+       a release 1.4 table without the addition.
+     - ``speed-sram-power``, ``speed-sram-power-bad`` (run r25)
+   * - U5
+     - Two added clocks of latency would reach the specification's 26.
+     - medium
+     - At most one clock may be added; with no RTL patch the latency
+       stays 24, and sign-off's goal holds the bench to 25.
+     - sign-off goals (run r25)
+   * - V1
+     - The change document gave no sign-off figure of the release 1.4
+       layout.
+     - high
+     - The final layout's sign-off and own checks are run r25, and the
+       README's target table gives each figure.
+     - run r25
+   * - V2
+     - The clock gate enables (stall to the root gates, ``fill_valid``
+       to the fill capture gates) failed on release 1.3's tree at
+       909 ps and cannot be judged at placement with ideal clocks.
+     - high
+     - Sign-off times every gate enable on the propagated tree; the
+       final layout meets them (gate enable slack in the flow's final
+       report, sign-off's gating and setup checks).
+     - sign-off slack (run r25)
+   * - V3
+     - The port register limit is 45.45 ps (5% of 909 ps), and the tree
+       spreads 50 ps.
+     - medium
+     - Sign-off's clocks check judges every port register at every
+       corner; the farthest lies within it (README).
+     - sign-off clocks (run r25)
+   * - V4
+     - The 53 ps that the tree builder keeps back against its 40 ps
+       bound does not follow from the 60 ps skew target.
+     - medium
+     - The figure is the builder's own report, not a derivation; the
+       document now says so and gives the final skew from sign-off.
+     - sign-off clocks (run r25)
+   * - V5
+     - The mean arrival at FF came from a trial, 0.9 ps inside its
+       window.
+     - medium
+     - The final layout is that trial's (byte-equal DEF and netlist),
+       and the mean arrival check reads its final report.
+     - ``speed-arrival`` (run r25)
+   * - V6
+     - Sizing leaf gates only over 75 ps at SS rests on an underived
+       ratio to the 60 ps limit at TT.
+     - medium
+     - Sign-off's slew check at TT judges every register clock pin;
+       the largest is given in the README.
+     - sign-off clocks (run r25)
+   * - V7
+     - 53.40% is read after synthesis's buffers are removed at the
+       floorplan; the same netlist with release 1.3's floorplan step
+       reads 53.51%, over the band.
+     - medium
+     - Listed as open in the README: the band is met as the own check
+       reads the floorplan that the flow makes, not with release 1.3's
+       floorplan step. The final utilization is given (56.26%).
+     - own utilization check (runs r23, r25)
+   * - V8
+     - The SRAM power check's read rate and the drop result were not
+       given, and SRAM figures were not marked as estimates.
+     - medium
+     - The check reads sign-off's drop-run table at the workload's
+       rate plus the 2.2 mW added for a read every clock; the drop is
+       sign-off's; SRAM figures rest on the typical view and are
+       estimates (README).
+     - sign-off ir, ``speed-sram-power`` (run r25)
+   * - V9
+     - The SLVT headroom of about 9,000 cells was overstated.
+     - low
+     - The measured idle power (1.411 mW at 1.1 GHz, 1.7% SLVT) stands
+       in for the estimate.
+     - own power check (run r25)
+   * - V10
+     - The SRAMs' lead over their registers on the new tree was not
+       given.
+     - low
+     - Sign-off times the SRAM pins at every corner; the SRAM path
+       class is counted in the sign-off record.
+     - sign-off slack (run r25)
+   * - V11
+     - The scan chains are ordered by SS arrival, while hold is hardest
+       at FF, and CI's placed checks do not see the new order.
+     - low
+     - The own scan check shifts every chain of the final netlist, and
+       sign-off judges hold at FF in the shift mode; ordering by FF
+       arrival is not done.
+     - own scan check, sign-off slack (run r25)
+   * - V12
+     - Wording: the old slack of the failing classes, the tree parts,
+       and the owner of the 26-clock limit.
+     - low
+     - Corrected in the change document.
+     - (documents)
 
 The reviewer also worked through back-to-back reads, a fill write after
 a read, idle, the first access after reset, reset asserted mid-cycle,
@@ -511,3 +646,8 @@ margins, the idle ratio, the mean arrival differences and the rejected
 delay at the clock pin, the gate sizes and their clock pins, the flop
 and SRAM pin counts, and the signs of the setup and hold changes at the
 SRAMs, and found no fault there.
+
+The release 1.4 reviewer also worked through the constraints kept in
+picoseconds and the 329 ps left at the crossbar ports, the latency
+count without an RTL change, the SLVT limit against the idle target
+and the 2.2 mW SRAM bar, and found no further fault there.

@@ -411,3 +411,66 @@ SRAM idle power        1.031 mW (at most 1.083 mW), estimate                    
 Mean arrival           292.1 ps at SS (+0.6), 164.7 ps at FF (-2.0)                 PASS
 SLVT share             6.6% of 54,368 cells                                         PASS
 =====================  ===========================================================  =========
+
+12 Release 1.4
+==============
+
+The checks of section 9 run on the release 1.4 layout with ``make
+speed-own-checks``, which points them at ``build/speed`` and runs the
+power check's workload at the 909 ps clock with the 909 ps constraints
+(``CHECK_PERIOD_NS``, ``CHECK_SDC``). Release 1.4 adds or changes the
+checks below, run by ``make speed-signoff`` and, where they need no
+layout or only the placement, in CI.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Check
+     - What it judges
+     - Bad input (target)
+   * - Power targets (``checks/power_targets.py`` with the release
+       1.4 limits)
+     - at TT and 1.1 GHz: clock tree at full load at most 7.7 mW,
+       standard cells at most 22.0 mW, the block at most 40.0 mW at
+       full load and 1.6 mW idle, SRAM idle power as in release 1.2
+     - release 1.1's group totals, which must miss four of the five,
+       the clock tree among them (``speed-power-targets-bad``)
+   * - SRAM power (``checks/sram_power.py --min-mw 2.2``)
+     - each SRAM carries at least 2.2 mW in the drop run, the 2.2 mW
+       that the configuration adds included
+     - release 1.4's own drop-run table judged without the addition
+       (``speed-sram-power-bad``)
+   * - Mean arrival (``checks/mean_arrival.py``)
+     - the mean register arrival at SS and FF within 5 ps of release
+       1.3's final layout
+     - as for release 1.3 (``clock-power-arrival-bad``)
+   * - Proofs of the placed and final netlists (``speed-lec-placed``,
+       ``speed-lec-final``)
+     - each netlist equals the release 1.2 RTL, ``scan_en`` held at 0
+     - (the checker's own verdict)
+   * - Endpoint slack by class (``scripts/path_classes.py``)
+     - a measure, not a verdict: failing endpoints by class and unit
+     - a slack row that cannot be read stops it
+
+In run r25 the checks gave the figures below, all at TT.
+
+=====================  ===========================================================  =========
+Check                  Result, run r25 (release 1.4 layout)                         Verdict
+=====================  ===========================================================  =========
+Gated flops            12,636 of 12,654 flops (99.9%)                               PASS
+Idle power             0.379 of 21.286 mW standard-cell power (1.8%), estimate      PASS
+Scan shift             16 chains, 12,654 flops, each exact after its length         PASS
+Starting utilization   53.40% at the floorplan, 53.05% planned                      PASS
+Final utilization      56.26%                                                       reported
+Clock tree power       7.860 mW (at most 7.7 mW), full load                         FAIL
+Standard cells         21.286 mW (at most 22.0 mW), full load                       PASS
+Block full-load power  38.657 mW (at most 40.0 mW), estimate                        PASS
+Block idle power       1.411 mW (at most 1.6 mW), estimate                          PASS
+SRAM idle power        1.031 mW (at most 1.083 mW), estimate                        PASS
+Mean arrival           291.5 ps at SS (-0.6), 168.8 ps at FF (+4.1)                 PASS
+SLVT share             1.7% of 56,056 cells (955)                                  PASS
+=====================  ===========================================================  =========
+
+The clock tree's miss is listed in the README (section 2) with its
+cause; the change document, section 6, gives the attempts.

@@ -816,3 +816,26 @@ netlists are proved equal to the release 1.2 RTL, sign-off's gate-level
 runs replay the testbench on the final netlist, the project's power
 check simulates the workload on it, and the scan shift run flushes
 every chain of the new stitching (run r20).
+
+11 Speed grade
+==============
+
+Release 1.4 changes no RTL and no file of the testbench: it is a new
+layout of release 1.2's RTL at a 909 ps clock. Its design description
+(``eco/speed/design.json``) names release 1.2's files with the clock at
+0.909 ns, so sign-off's ``bench``, ``coverage``, ``mutants`` and
+gate-level runs apply that period, and its ``goals`` hold the latency
+of an aligned resident sample (the testbench's ``FIGURE
+latency_clocks``) to 25 clocks. CI runs its function checks in place
+of release 1.3's (``make speed-signoff-bench``). In run r25 every run
+passed at 909 ps, the latency was 24 clocks, the throughput 5.135
+clocks a sample, and the mutants were caught at 100% overall and 90% in
+control, as for release 1.2; coverage passed sign-off's bars on the
+same RTL. The four-state reset run and the idle clock check on that RTL
+(section 9) stand for releases 1.2, 1.3 and 1.4.
+
+On the layout, the placed and final netlists are proved equal to the
+release 1.2 RTL, sign-off's gate-level runs replay the testbench on the
+final netlist, the project's power check simulates the workload on it
+at 909 ps, and the scan shift run flushes every chain in its new order
+of clock arrival (run r25).

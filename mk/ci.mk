@@ -12,10 +12,10 @@ SIGNOFF_ARGS   ?=
 # Function, then the layout through placement and its checks. Release
 # 1.1's function checks (eco-signoff-bench) run in make signoff only,
 # inside its configuration's whole sign-off, to keep CI near 20 minutes.
-# Releases 1.2 and 1.3 share their RTL, so release 1.3's function checks
-# and its flow through placement, with the placed netlist's proof, stand
-# for both here; release 1.2's (sram-gate-signoff-bench) run in make
-# signoff.
+# Releases 1.2, 1.3 and 1.4 share their RTL, so release 1.4's function
+# checks, at its 909 ps clock, and its flow through placement, with the
+# placed netlist's proof, stand for all three here; those of releases
+# 1.2 and 1.3 run in make signoff.
 CI_STEPS = model=model-test \
            lint=lint \
            unit=unit \
@@ -40,16 +40,18 @@ CI_STEPS = model=model-test \
            early=signoff-early \
            eco_model=eco-model-test \
            eco_bench_faults=eco-bench-faults \
-           clock_power_bench=clock-power-signoff-bench \
+           speed_bench=speed-signoff-bench \
            sram_gate_reset_x=sram-gate-reset-x \
            sram_gate_idle_clocks=sram-gate-idle-clocks \
            sram_gate_idle_clocks_bad_input=sram-gate-idle-clocks-bad \
            sram_gate_sram_power_bad_input=sram-gate-sram-power-bad \
            sram_gate_power_targets_bad_input=sram-gate-power-targets-bad \
-           clock_power_place=clock-power-place \
-           clock_power_equivalence=clock-power-lec-placed \
            clock_power_power_targets_bad_input=clock-power-power-targets-bad \
-           clock_power_arrival_bad_input=clock-power-arrival-bad
+           clock_power_arrival_bad_input=clock-power-arrival-bad \
+           speed_place=speed-place \
+           speed_equivalence=speed-lec-placed \
+           speed_sram_power_bad_input=speed-sram-power-bad \
+           speed_power_targets_bad_input=speed-power-targets-bad
 
 ci:
 	bash scripts/ci_steps.sh $(CI_STEPS)
@@ -76,7 +78,7 @@ signoff-early: $(BUILD)/shire_tf/place.def
 # Release 1.0 comes first, then the release 1.1 ECO on its final
 # database (eco/eco.mk), then the release 1.2 ECO on release 1.1's
 # (eco/sram_gate/sram_gate.mk), then the release 1.3 respin
-# (mk/clock_power.mk).
+# (mk/clock_power.mk), then the release 1.4 speed grade (mk/speed.mk).
 .PHONY: signoff sram-power sram-power-bad
 
 signoff: final
@@ -88,6 +90,7 @@ signoff: final
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	$(MAKE) --no-print-directory sram-gate-signoff || status=1; \
 	$(MAKE) --no-print-directory clock-power-signoff || status=1; \
+	$(MAKE) --no-print-directory speed-signoff || status=1; \
 	exit $$status
 
 sram-power:

@@ -264,6 +264,52 @@ area after the stage, without the SRAMs.
      - 11 tracks
      - 0
      - 9,429
+   * - r22
+     - 4b0aa59
+     - release 1.4 measurement: release 1.3's final layout timed by
+       sign-off at 909 ps (timing only); 372 endpoints fail, by class
+     - 54,368
+     - -58.5
+     - -9,439
+     - +8.4
+     - -
+     - -
+     - 9,429
+   * - r23
+     - 4b0aa59
+     - release 1.4 measurement: release 1.3's flow at 909 ps through
+       placement (no class fails, starting utilization 53.51%), then
+       global routing
+     - 58,585
+     - +21.9
+     - 0
+     - -
+     - 62 tracks
+     - -
+     - -
+   * - r24
+     - ac3e142
+     - release 1.4 layout trials L0 to L23: delay cells, clones, tree
+       root and delay cell, leaf slew aim, gate sizing (record)
+     - 55,600 to 56,100
+     - +5.0 to +30.6
+     - 0
+     - +4.1 to +8.6
+     - 2 to 62 tracks
+     - 0
+     - -
+   * - r25
+     - ac3e142
+     - release 1.4 final layout (L23); whole sign-off at 909 ps, all
+       checks pass but the unrecorded row, then recorded; own checks
+       pass but the clock tree power (7.860 mW against 7.7)
+     - 56,056
+     - +34.3
+     - 0
+     - +3.4
+     - 17 tracks
+     - 0
+     - 9,679
 
 From r03 on, WNS and hold are the sign-off figures on the extracted
 layout, with the propagated tree. Overflow counts the tracks over the
