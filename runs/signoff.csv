@@ -59,6 +59,26 @@ shire_tf_eco,setup_slack_ns,0.027853
 shire_tf_eco,synth_cells,47339
 shire_tf_eco,timed_endpoints,55958
 shire_tf_eco,wire_length_um,460333
+shire_tf_speed,bench_clocks_per_sample,5.135
+shire_tf_speed,bench_idle_end_ns,11677.1
+shire_tf_speed,bench_idle_start_ns,9857.12
+shire_tf_speed,bench_latency_clocks,24
+shire_tf_speed,bench_load_end_ns,9857.12
+shire_tf_speed,bench_load_start_ns,21.84
+shire_tf_speed,bench_workload_misses,16
+shire_tf_speed,bench_workload_samples,2104
+shire_tf_speed,cell_area_um2,9678.7
+shire_tf_speed,core_area_um2,27191.1
+shire_tf_speed,die_area_um2,28665.4
+shire_tf_speed,excepted_endpoints,0
+shire_tf_speed,exceptions,2
+shire_tf_speed,hold_slack_ns,0.00343
+shire_tf_speed,period_ns,0.909
+shire_tf_speed,power_mw,55.8612
+shire_tf_speed,setup_slack_ns,0.034319
+shire_tf_speed,synth_cells,48267
+shire_tf_speed,timed_endpoints,56134
+shire_tf_speed,wire_length_um,468933
 shire_tf_sram_gate,bench_clocks_per_sample,5.135
 shire_tf_sram_gate,bench_idle_end_ns,12832
 shire_tf_sram_gate,bench_idle_start_ns,10832
