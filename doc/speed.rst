@@ -137,7 +137,9 @@ tree exists, and at 909 ps it buffered 175 nets where it buffered 90 at
 1.0 ns. That repair is replaced by removing synthesis's buffers at the
 floorplan (the flow's ``REMOVE_ABC_BUFFERS``), and placement buffers
 with the wires that it sees. The starting utilization is then 53.40%
-(section 6).
+(section 6). The band is thus met on the floorplan that this flow
+makes; read with release 1.3's floorplan step the same netlist starts
+at 53.51% (review row V7).
 
 The repair margins stay as derived for release 1.0 and 1.3, because
 each is a share of what the extraction and the corners add, not of the
@@ -146,8 +148,8 @@ each on the routed, extracted design. The tree builder's skew bound
 stays 40 ps. By its own report it keeps 53 ps of that back for what
 legalizing and routing add (56 ps at 1.0 ns), so it balances as
 closely as it can at both periods; the figure is the builder's, not a
-derivation, and the skew that counts is sign-off's on the final layout
-(README).
+derivation, and the skew that counts is sign-off's on the final
+layout: 54.1 ps at SS (run r25).
 
 3.2 Threshold voltage order
 ---------------------------
@@ -155,9 +157,12 @@ derivation, and the skew that counts is sign-off's on the final layout
 An SLVT cell leaks about ten times an LVT cell of the same size (a
 BUFx2 13.6 against 1.34 nW at TT), so at 909 ps the idle target, not
 the 32% limit, bounds SLVT. Release 1.3 idles at 1.407 mW with
-0.064 mW of logic leakage from its 3,588 SLVT cells; at 1.1 GHz the
-idle clock alone brings that to about 1.43 mW, so the 1.6 mW target
-leaves room for about 9,000 more SLVT cells.
+0.064 mW of logic leakage from its 3,588 SLVT cells, and the idle
+clock's switching grows by a tenth at 1.1 GHz, so the target leaves
+room for some thousands of SLVT cells, not for the 17,000 that the 32%
+limit would allow (review row V9 finds the first estimate of 9,000
+high). Release 1.4's final layout idles at 1.411 mW with 955 SLVT
+cells (run r25).
 
 Every timing repair of release 1.4 (``flow/lvt_first.tcl`` and the
 routed repair in ``tools/``) runs in three parts:
@@ -172,7 +177,8 @@ part took delay cells as buffers: 607 of the 2,332 delay cells on the
 global routes of the first release 1.4 trial (run r24). On the release
 1.4 layouts the second part was never needed at placement, after the
 tree or on the global routes; the placement repair turned 3,594 of
-synthesis's SLVT cells to LVT, and the final layout holds 1.7% SLVT (955 cells).
+synthesis's SLVT cells to LVT, and the final layout holds 1.7% SLVT
+(955 cells).
 
 3.3 Tree balance
 ----------------
@@ -220,12 +226,13 @@ The clones and the closer balance cost tree buffers, which switch on
 every clock that their gate passes: with the builder's default slew aim
 of 37.5 ps at its leaves the tree held 626 buffers against release
 1.3's 438 (buffers in the final DEF), and the clock tree drew 8.11 mW
-at 1.1 GHz (run r24). The
-tree's leaves drive the leaf gates' clock pins, not registers, so they
+at 1.1 GHz (run r24). The tree's leaves drive the leaf gates' clock pins, not registers, so they
 aim at 50 ps instead, within sign-off's 60 ps at TT; the tree then
 holds 540 buffers. The leaf gates are sized up on the global routes
-only where their edge at SS is over 75 ps, about 55 ps at TT, which
-sizes 71 gates where release 1.3's 65 ps sized 729.
+only where their edge at SS is over 75 ps, which sizes 71 gates where
+release 1.3's 65 ps sized 729. The ratio of TT to SS edges is not
+derived; sign-off reads the slowest register clock pin edge of the
+final layout at 49.3 ps at TT, against its limit of 60 ps (run r25).
 
 The tree is about 12 ps later at SS than release 1.3's with the same
 root, because the builder pads the early branches to the closer

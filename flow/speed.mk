@@ -73,8 +73,9 @@ export SCAN_ARRIVAL_BIN_PS = 10
 # --------------------------------------------------------------------
 
 # Leaf gates are sized up on the global routes where their edge at SS
-# is over GATE_SLEW_PS; 75 ps at SS is about 55 ps at TT, within
-# sign-off's 60 ps, and sizes 71 gates where 65 ps sized 729.
+# is over GATE_SLEW_PS, which sizes 71 gates where 65 ps sized 729.
+# Sign-off reads the slowest clock pin edge at 49.3 ps at TT (run r25),
+# within its 60 ps.
 export GATE_SLEW_PS = 75
 
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/speed_grt_setup.tcl
