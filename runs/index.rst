@@ -310,6 +310,17 @@ area after the stage, without the SRAMs.
      - 17 tracks
      - 0
      - 9,679
+   * - r27
+     - 5a7b99f
+     - release 1.4 final layout: ten more sign-off DRC draws (seeds 2
+       to 11), all pass; 207 of 294 windows with the default draw
+     - 56,056
+     - +34.3
+     - 0
+     - +3.4
+     - 17 tracks
+     - 0
+     - 9,679
 
 From r03 on, WNS and hold are the sign-off figures on the extracted
 layout, with the propagated tree. Overflow counts the tracks over the
