@@ -310,6 +310,19 @@ area after the stage, without the SRAMs.
      - 17 tracks
      - 0
      - 9,679
+   * - r26
+     - 5a7b99f
+     - release 1.4 release run: fresh clone, all five whole sign-offs
+       with the release bars (SIGNOFF PASS), own checks (clock tree
+       power missed) and views; final files equal r13, r15, r16, r20
+       and r25
+     - 56,056
+     - +34.3
+     - 0
+     - +3.4
+     - 17 tracks
+     - 0
+     - 9,679
    * - r27
      - 5a7b99f
      - release 1.4 final layout: ten more sign-off DRC draws (seeds 2
