@@ -14,7 +14,8 @@ Every port is synchronous to the rising edge of ``tex_clk``. Every input
 is captured by a register at the boundary, or drives only register
 enables through a few gates (the valid/ready handshakes), and every
 output comes straight from a register. A transfer takes place at an edge
-where both valid and ready are high.
+where both valid and ready are high. A source may withdraw or change an
+offer before its transfer.
 
 The ports are listed below by interface.
 
@@ -135,9 +136,10 @@ The ports are listed below by interface.
 
 A request with ``req_config`` low is a sample at the voxel coordinates
 ``req_x``, ``req_y`` and ``req_z`` (12.8 fixed point, voxel ``n``
-centred at ``n.0``). Each sample gives exactly one result, with the
-value of the filter arithmetic of the specification (section 2) and the
-sample's tag. Results leave in request order.
+centred at ``n.0``). Each sample gives exactly one result unless a
+reset comes first (section 5), with the value of the filter arithmetic
+of the specification (section 2) and the sample's tag. Results leave in
+request order.
 
 2.2 Configuration packets
 -------------------------
@@ -190,7 +192,9 @@ brick ``(bx, by, bz)`` lies at
 
 ``miss_valid`` stays high, with ``miss_addr`` unchanged, until the edge
 at which ``miss_ready`` is high. At most one miss is outstanding. Only
-bricks inside the volume are requested.
+bricks inside the volume are requested. A brick is identified by
+``(bx, by, bz)``, not by its address, so bricks whose addresses alias
+are missed and held separately.
 
 The fill answers the outstanding miss with 32 beats, in order, on any
 edges after the miss handshake. Beat ``k`` carries the 4x4 tile
@@ -206,8 +210,9 @@ with the block.
 
 ``res_value`` and ``res_tag`` are valid while ``res_valid`` is high and
 hold until the edge at which ``res_ready`` is high. The result queue
-holds 4 results. ``res_ready`` may stay low for any time; the block then
-stalls and accepts at most the requests that its request queue holds.
+holds 4 results. ``res_ready`` may stay low for any time; the pipeline
+stalls once the result queue is full, and the block then takes requests
+only until its request queue is full.
 
 Latency from the request handshake to the first edge at which the
 result can be taken is at most 26 clocks for an aligned sample whose
@@ -228,8 +233,10 @@ volume of section 2.2. SRAM contents are not cleared.
 from the first edge that samples ``rst_n`` low until the first edge that
 samples it high. A transfer offered at the first edge that samples
 ``rst_n`` low is discarded: a request offered there is lost, and a
-result or miss shown there is withdrawn. The first request can be taken
-at the second edge after ``rst_n`` is sampled high.
+result or miss shown there is withdrawn. Samples taken before that edge
+and not yet answered, and a request offered at it, get no result. The
+first request can be taken at the second edge after ``rst_n`` is
+sampled high.
 
 6 Ordering and shared resources
 ===============================

@@ -110,8 +110,8 @@ take the same one for its counts to agree.
        written into the voxel buffer three edges later, from the
        read-return register.
    * - Recency
-     - Updated as a sample leaves the lookup. The slots it uses move
-       above all others and keep their order among themselves.
+     - Updated as a sample leaves the lookup, in the order of the
+       specification (section 4.3).
    * - Victim
      - Chosen at the miss handshake, from the pins and recency of that
        clock, and its tag cleared there.

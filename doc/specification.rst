@@ -89,8 +89,8 @@ The tree weight and the two lerp offsets of an axis are
    h0 = floor((512 * W0 + D) / (2 * D))           8 bits, 0 ... 51
    h1 = floor((512 * W3 + S) / (2 * S))           8 bits, 0 ... 51
 
-Both offsets rise with the fraction in steps of one, and ``h0`` of
-``F`` equals ``h1`` of ``256 - F``. The weight generator therefore
+``h1`` rises and ``h0`` falls with the fraction, in steps of one, and
+``h0`` of ``F`` equals ``h1`` of ``256 - F``. The weight generator therefore
 counts the fractions at which ``h1`` steps (51 of them) in place of
 dividing, which gives the same values exactly.
 
@@ -338,8 +338,9 @@ deadlock.
 On a miss the lowest-numbered missing brick is requested. The victim is
 the least recently used slot that is neither pinned nor hit by the
 missing sample. Recency is an ordering of the 16 slots; every slot that
-a sample uses becomes more recent than every slot it does not use, and
-reset sets slot 15 most recent and slot 0 least. The victim's tag is
+a sample uses becomes more recent than every slot it does not use, the
+used slots keep their order among themselves, and reset sets slot 15
+most recent and slot 0 least. The victim's tag is
 invalidated when the miss is sent and written valid, with the new brick,
 when the 32nd beat has been written. The lookup is then repeated.
 
@@ -499,7 +500,8 @@ Signals use M1 to M7. The supply straps and pins are on M8 and M9.
 8 Performance
 =============
 
-Peak rate is one sample per ``8 / ENGINES`` clocks. The sustained
+Peak rate, the best case for resident samples, is one sample per
+``8 / ENGINES`` clocks. The sustained
 ray-marching workload must average no more than six clocks per sample.
 It casts packets of 4x4 adjacent rays, one voxel apart, in random
 directions, with a step of one voxel, through a region of 16 bricks.
