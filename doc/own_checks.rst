@@ -472,5 +472,6 @@ Mean arrival           291.5 ps at SS (-0.6), 168.8 ps at FF (+4.1)             
 SLVT share             1.7% of 56,056 cells (955)                                  PASS
 =====================  ===========================================================  =========
 
-The clock tree's miss is listed in the README (section 2) with its
-cause; the change document, section 6, gives the attempts.
+The clock tree's miss stands in the pending list (``tb/pending``,
+``speed-power-targets``) with its figure, and in the README (section 2)
+with its cause; the change document, section 6, gives the attempts.

@@ -467,5 +467,5 @@ latency of at most 25 clocks, and at 1.1 GHz at most 7.7 mW in the
 clock tree, 22.0 mW in the standard cells, 40.0 mW for the block at
 full load and 1.6 mW idle. Every target of releases 1.0 to 1.3 holds
 as well. The figures are in the README and the sign-off record. The
-clock tree's miss stands in ``signoff/pending`` with its figure and
-cause (section 6).
+clock tree's miss stands in the pending list, ``tb/pending``, with its
+figure; section 6 gives its cause.
