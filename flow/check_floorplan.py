@@ -5,6 +5,7 @@
 # ====================================================================
 
 import argparse
+import os
 import re
 import sys
 
@@ -22,12 +23,27 @@ MIRRORED = "FN"                 # MY
 UPRIGHT = "N"                   # R0
 
 
-def read_settings(path):
-    settings = {}
+def read_settings(path, outline=None, settings=None):
+    """Settings of a make fragment, following its includes in order: a
+    later '=' or ':=' replaces an earlier value, '?=' sets only an unset
+    one. An include names the fragment's own folder as
+    $(dir $(DESIGN_CONFIG)) and the outline as $(FLOW_OUTLINE); any
+    other name in it stops the check."""
+    settings = {} if settings is None else settings
+    folder = os.path.dirname(path)
     for line in open(path):
-        match = re.match(r"^\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
-        if match:
-            settings[match.group(1)] = match.group(2)
+        include = re.match(r"^\s*-?include\s+(.+?)\s*$", line)
+        if include:
+            name = include.group(1).replace("$(dir $(DESIGN_CONFIG))", folder + os.sep if folder else "")
+            if "$(FLOW_OUTLINE)" in name and outline:
+                name = name.replace("$(FLOW_OUTLINE)", outline)
+            if "$" in name:
+                sys.exit(f"check_floorplan: cannot resolve the include '{include.group(1)}' in {path}")
+            read_settings(name, outline, settings)
+            continue
+        match = re.match(r"^\s*(?:export\s+)?(\w+)\s*([:?]?)=\s*(.*?)\s*$", line)
+        if match and not (match.group(2) == "?" and match.group(1) in settings):
+            settings[match.group(1)] = match.group(3)
     return settings
 
 
@@ -90,13 +106,13 @@ def main():
     parser = argparse.ArgumentParser(description="Placed DEF and flow settings against the floorplan targets")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--outline", required=True, help="outline settings of the first synthesis")
-    parser.add_argument("--config", required=True, help="flow settings")
+    parser.add_argument("--config", required=True, help="flow settings, with the fragments that they include")
     parser.add_argument("--macro-lef", required=True, help="LEF of the SRAM")
     args = parser.parse_args()
 
     report = Report()
     outline = read_settings(args.outline)
-    config = read_settings(args.config)
+    config = read_settings(args.config, args.outline)
     die, rows, macros, pins, supply_layers = read_def(args.def_file)
     macro_width, macro_height = read_macro_size(args.macro_lef)
 

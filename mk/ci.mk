@@ -15,7 +15,9 @@ SIGNOFF_ARGS   ?=
 # Releases 1.2, 1.3 and 1.4 share their RTL, so release 1.4's function
 # checks, at its 909 ps clock, and its flow through placement, with the
 # placed netlist's proof, stand for all three here; those of releases
-# 1.2 and 1.3 run in make signoff.
+# 1.2 and 1.3 run in make signoff. Release 1.4's placement is held to
+# the placement, floorplan and Vt checks and sign-off's early run with
+# its own constraints and flow settings, as release 1.0's is.
 CI_STEPS = model=model-test \
            lint=lint \
            unit=unit \
@@ -49,6 +51,10 @@ CI_STEPS = model=model-test \
            clock_power_power_targets_bad_input=clock-power-power-targets-bad \
            clock_power_arrival_bad_input=clock-power-arrival-bad \
            speed_place=speed-place \
+           speed_place_checks=speed-check-place \
+           speed_floorplan=speed-check-floorplan \
+           speed_vt=speed-check-vt \
+           speed_early=speed-signoff-early \
            speed_equivalence=speed-lec-placed \
            speed_sram_power_bad_input=speed-sram-power-bad \
            speed_power_targets_bad_input=speed-power-targets-bad

@@ -142,7 +142,7 @@ $(FINAL_FILES) &: $(SUMS)/final.sum
 # ====================================================================
 
 check-floorplan: $(FLOW_BUILD)/place.def
-	python3 flow/check_floorplan.py --def $< --outline $(FLOW_OUTLINE) --config flow/config.mk \
+	python3 flow/check_floorplan.py --def $< --outline $(FLOW_OUTLINE) --config $(FLOW_CONFIG) \
 	    --macro-lef $(ASAP7_DIR)/lef/fakeram_256x64.lef
 
 check-vt: $(FLOW_BUILD)/place.def

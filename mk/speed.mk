@@ -32,6 +32,31 @@ $(addprefix speed-,$(SP_STAGES)): speed-%: sram-gate-src $(CP_PIN_SOURCE)
 speed: speed-final
 
 # ====================================================================
+# Checks of the placed database
+# ====================================================================
+
+# Release 1.4's placement held to its own constraints and flow
+# settings, as CI runs it: no unconstrained endpoint and no constraint
+# that matches nothing, the floorplan check on the settings of
+# flow/speed.mk, the starting utilization band, the Vt mix, and
+# sign-off's early run on the placed DEF.
+.PHONY: speed-check-place speed-check-floorplan speed-check-vt speed-signoff-early
+
+speed-check-place: speed-place
+	$(SP_FLOW) check-place
+
+speed-check-floorplan: speed-place
+	$(SP_FLOW) check-floorplan
+	$(MAKE) --no-print-directory own-utilization-start $(SP_CHECK_VARS)
+
+speed-check-vt: speed-place
+	$(SP_FLOW) check-vt
+
+speed-signoff-early: speed-place
+	signoff run $(SP_SIGNOFF_CONFIG) --early $(SP_BUILD)/place.def -j $(SIGNOFF_JOBS) \
+	    --out $(BUILD)/signoff_speed_early
+
+# ====================================================================
 # Measurement
 # ====================================================================
 

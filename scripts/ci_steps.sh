@@ -4,10 +4,10 @@
 # Runs the CI steps and prints their tally
 # ====================================================================
 # Each argument is NAME=MAKE_TARGET. A step whose NAME stands as a key
-# in signoff/pending is a listed miss: it still runs and prints, and its
+# in tb/pending is a listed miss: it still runs and prints, and its
 # failure does not fail CI. Every other failing step does.
 set -u
-pending_file=signoff/pending
+pending_file=tb/pending
 passed=0
 failed=0
 listed=0
