@@ -449,6 +449,12 @@ layout or only the placement, in CI.
        ``speed-lec-final``)
      - each netlist equals the release 1.2 RTL, ``scan_en`` held at 0
      - (the checker's own verdict)
+   * - Placement, floorplan, starting utilization and Vt of the placed
+       layout (``speed-check-place``, ``speed-check-floorplan``,
+       ``speed-check-vt``), in CI
+     - as for release 1.0, with ``constraints/func_speed.sdc`` and the
+       settings of ``flow/speed.mk`` and the files that it includes
+     - as for release 1.0
    * - Endpoint slack by class (``scripts/path_classes.py``)
      - a measure, not a verdict: failing endpoints by class and unit
      - a slack row that cannot be read stops it

@@ -474,7 +474,9 @@ behind each step are listed in ``tools/README.rst``.
    * - ``make final``
      - ``final/shire_tf.{odb,def,gds,v,sdc,spef}`` and ``reports/final_*.rpt``
    * - ``make check-floorplan``
-     - outline, array, keep-outs, pin edges and layers of the placed DEF
+     - outline, array, keep-outs, pin edges and layers of the placed DEF,
+       against the flow settings of ``FLOW_CONFIG`` and the files that
+       they include
    * - ``make check-floorplan-bad``
      - the same check refusing the bad case in ``tests/cases/floorplan_bad``
    * - ``make check-vt``
