@@ -475,7 +475,7 @@ Block full-load power  38.657 mW (at most 40.0 mW), estimate                    
 Block idle power       1.411 mW (at most 1.6 mW), estimate                          PASS
 SRAM idle power        1.031 mW (at most 1.083 mW), estimate                        PASS
 Mean arrival           291.5 ps at SS (-0.6), 168.8 ps at FF (+4.1)                 PASS
-SLVT share             1.7% of 56,056 cells (955)                                  PASS
+SLVT share             1.7% of 56,056 cells (955)                                   PASS
 =====================  ===========================================================  =========
 
 The clock tree's miss stands in the pending list (``tb/pending``,
