@@ -436,9 +436,8 @@ their 80 clones draw no more, but the trunk and leaf buffers draw
      - 7.860
      - 7.369
 
- Clones over
-60 um only cut the tree to 7.66 mW but leave the register skew at
-64 ps, over its 60 ps target, and tree buffers in RVT slowed the tree
+Clones over 60 um only cut the tree to 7.66 mW but leave the register
+skew at 64 ps, over its 60 ps target, and tree buffers in RVT slowed the tree
 unevenly (skew 80 ps). The tree therefore misses its 7.7 mW target by
 about 0.16 mW with every other target met, and that miss is listed
 (section 7). The SLVT cut from 6.6% to 1.7% saves about 0.05 mW of

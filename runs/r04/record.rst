@@ -3,9 +3,9 @@
 .. Run r04, first whole sign-off of the routed layout
 .. ====================================================================
 
-=================================================
+==================================================
 Run r04: first whole sign-off of the routed layout
-=================================================
+==================================================
 
 1 Purpose
 =========

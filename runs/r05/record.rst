@@ -26,15 +26,15 @@ scan paths, so the margin was raised to 8 ps. The three layouts are
 compared below with the figures of the layout flow, except the last
 row.
 
-==========================  ============  ============  ============
-Figure                      r04           margin 5 ps   r05 (8 ps)
-==========================  ============  ============  ============
-Hold cells after the tree   1,347         1,038         1,264
-Hold cells on global routes 1,604         102           85
-Final hold slack (ps)       +6.6          +1.6          +4.9
-Final setup slack (ps)      +25.7         +29.2         +18.7
-Sign-off hold slack (ps)    +7.4          +1.7          +5.5
-==========================  ============  ============  ============
+===========================  ============  ============  ============
+Figure                       r04           margin 5 ps   r05 (8 ps)
+===========================  ============  ============  ============
+Hold cells after the tree    1,347         1,038         1,264
+Hold cells on global routes  1,604         102           85
+Final hold slack (ps)        +6.6          +1.6          +4.9
+Final setup slack (ps)       +25.7         +29.2         +18.7
+Sign-off hold slack (ps)     +7.4          +1.7          +5.5
+===========================  ============  ============  ============
 
 3 Sign-off
 ==========
@@ -54,7 +54,7 @@ others not applicable. The main figures are given below.
             levels, faults, record
 
 ==================================  ==========================
-Figure                              Value
+Figure                               Value
 ==================================  ==========================
 Setup slack, func SS                +30.3 ps
 Hold slack, func and shift FF       +5.5 ps (an SI path)
